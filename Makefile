@@ -32,7 +32,10 @@ FLOORPLAN_FILES := flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_FILES := flow/config.mk flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 PLACE_FILES := flow/scripts/post_place.tcl
-CTS_FILES := flow/scripts/post_cts.tcl
+CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl
+GRT_FILES :=
+ROUTE_FILES :=
+FINAL_FILES := flow/scripts/pre_final_report.tcl
 
 define stamp
 	@mkdir -p $(STAMPS)
@@ -59,6 +62,15 @@ $(STAMPS)/place.sum: $(STAMPS)/global_place.sum FORCE
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,cts,$< $(CTS_FILES))
 
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
+	$(call stamp,grt,$< $(GRT_FILES))
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
+	$(call stamp,route,$< $(ROUTE_FILES))
+
+$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+	$(call stamp,final,$< $(FINAL_FILES))
+
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -80,7 +92,23 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-.PHONY: synth floorplan global_place place cts
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+.PHONY: synth floorplan global_place place cts grt route final
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global_place: $(STAMPS)/global_place.done
@@ -148,12 +176,19 @@ ci: check_cases
 
 SCAN_NETLIST ?= $(RESULTS)/3_3_scan.v
 
-.PHONY: scan_sim xcheck
+GATESIM_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan_sim xcheck gatesim
 scan_sim: $(STAMPS)/global_place.done
 	FLOW_HOME=$(FLOW_HOME) scripts/scan/scan_sim.sh $(SCAN_NETLIST) build/scan
 
 xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/xcheck/xcheck.sh build/xcheck $(RTL)
+
+# Reset while idle on a gate-level netlist, from all-ones, all-zeros and
+# random starts (review finding DR-1)
+gatesim:
+	FLOW_HOME=$(FLOW_HOME) scripts/gatesim/gatesim.sh $(GATESIM_NETLIST) build/gatesim
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 
@@ -181,6 +216,15 @@ target_skew_fast:
 
 target_idle_power: dictionary
 	scripts/targets/idle_power.sh $(TARGET_ODB) build/targets/idle_power $(TARGET_SPEF_TYPICAL)
+
+# WHOLE SIGN-OFF
+# From a clean checkout of HEAD in $(RELEASE_DIR)/src: the flow to the GDS,
+# signoff run in both modes, then the project's own scripts.
+RELEASE_DIR ?= build/release
+
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh $(RELEASE_DIR)
 
 .PHONY: clean_flow
 clean_flow:

@@ -64,9 +64,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BDEC_FLOW)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BDEC_FLOW)/scripts/post_place.tcl
 
-# CLOCK TREE
-
-# Port budgets follow the built tree, so the SDC is read again before repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BDEC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# CLOCK TREE, ROUTING AND FINISHING
+# These settings live apart, so that changing one reruns only the stages
+# from the clock tree on.
+include $(BDEC_FLOW)/backend.mk

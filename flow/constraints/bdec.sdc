@@ -26,7 +26,17 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # The AXI4-Lite clock is clk gated by lite_clk_en, one pulse in two cycles.
 # In shift the gate is forced open by scan_en, and clk reaches u_regs itself.
-if {$sdc_mode ne "shift"} {
+#
+# The flow mode has no lite_clk: u_regs is timed on clk, as the gate passes
+# it. Two reasons. The tree builder builds a generated clock's branch apart
+# from its master's and leaves it unbalanced (CTS-0179). And with the slow and
+# fast corners loaded at once, a generated clock's propagated latency mixes
+# them, so the flow repaired hold misses on crossings that a one-corner check
+# does not have. Timed on clk, a path inside u_regs gets one period in place
+# of two, which is stricter; crossings to and from u_regs have the same setup
+# and hold edges as on lite_clk. The sign-off modes create lite_clk.
+set lite_clock [expr {$sdc_mode eq "func"}]
+if {$lite_clock} {
   create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_lite_clock_gate.u_cell/GCLK]
   set_clock_uncertainty -setup 75 [get_clocks lite_clk]
@@ -110,23 +120,23 @@ if {$sdc_mode eq "shift"} {
   # Resets, clock enable and scan
   port_budget $core_outside $control_inputs $scan_outputs $half_period
 
-  # AXI4-Lite
-  set lite_outside [at_mean_arrival lite_clk]
+  # AXI4-Lite. The outside takes 1000 ps of the 2500 ps lite_clk period. On
+  # clk in the flow mode the same internal 1500 ps is a budget of -250 ps
+  # against the 1250 ps period; the hold edge is the same.
+  if {$lite_clock} {
+    set lite_outside [at_mean_arrival lite_clk]
+    set lite_budget 1000
+  } else {
+    set lite_outside $core_outside
+    set lite_budget [expr {1000 - 2 * $clk_period + $clk_period}]
+  }
   port_budget $lite_outside [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
     s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready lite_rst_n}] \
     [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
-    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}] 1000
+    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}] $lite_budget
 }
 
 # EXCEPTIONS
 
-# The flow times scan_en with the functional clocks. It only changes in
-# shift, whose clock is eight times slower, so its setup gets the cycles of
-# 10 ns in each capturing clock. Both counts are taken at the capturing end,
-# or the hold check lands cycles away on the divided clock.
-if {$sdc_mode eq "flow"} {
-  set_multicycle_path -setup -end 8 -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -hold -end 7 -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks lite_clk]
-  set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks lite_clk]
-}
+# None. In the flow mode scan_en is timed as a plain input of clk with half
+# the period outside, which is stricter than the shift mode's 10 ns.

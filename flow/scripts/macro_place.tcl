@@ -26,8 +26,9 @@ proc find_macro {wrapper} {
 }
 
 # Place a row from x (um, core relative), west to east. Each entry is a
-# wrapper and its orientation, or "channel" for a pin channel.
-proc place_row {x edge entries} {
+# wrapper and its orientation, or "channel" for a pin channel, of the given
+# width for channels that two macros share.
+proc place_row {x edge entries {shared_width 10.0}} {
   upvar core_left core_left core_bottom core_bottom core_top core_top
   upvar channel channel narrow_edge narrow_edge dbu dbu
   set block [ord::get_db_block]
@@ -37,8 +38,10 @@ proc place_row {x edge entries} {
     if {$entry eq "channel"} {
       if {$x > $core_left} {
         set shared $x
+        set x [expr {$x + $shared_width}]
+      } else {
+        set x [expr {$x + $channel}]
       }
-      set x [expr {$x + $channel}]
       continue
     }
     lassign $entry wrapper orientation
@@ -77,8 +80,11 @@ proc place_row {x edge entries} {
 # WEST: literal loop tables around the bit unpacker. The context map faces
 # the west pins; the two symbol halves share one channel, as do limits and
 # bases on the south edge below the north row.
-set west_end [place_row 10 north {{u_lcm R0} {u_lsym0 MY} channel {u_lsym1 R0}}]
-place_row 5 south {{u_code_limits MY} channel {u_code_bases R0}}
+# A shared channel takes two macros' 390 signal pins each, which leave it on
+# the vertical layers. At 10 um the history and symbol channels overflowed in
+# global routing (run grt-1), so those get 20 um, and limits and bases 15.
+set west_end [place_row 10 north {{u_lcm R0} {u_lsym0 MY} channel {u_lsym1 R0}} 20.0]
+place_row 5 south {{u_code_limits MY} channel {u_code_bases R0}} 15.0
 
 # CENTRE: command and distance trees above the command decoder
 set centre [expr {max(0.25 * $core_width, $west_end - $core_left + $channel)}]
@@ -86,4 +92,4 @@ set centre_end [place_row $centre north {{u_cds0 MY} channel {u_cds1 R0} {u_cds2
 
 # EAST CENTRE: history banks below the copy engine and the dictionary pins
 set history [expr {max(0.546 * $core_width, $centre_end - $core_left + $channel)}]
-place_row $history south {{u_hist0 MY} channel {u_hist1 R0} {u_hist2 MY} channel {u_hist3 R0}}
+place_row $history south {{u_hist0 MY} channel {u_hist1 R0} {u_hist2 MY} channel {u_hist3 R0}} 20.0

@@ -34,7 +34,10 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted"
 } else {
+  # Before routing: the flow's own estimate, with clock wires on M5 as the
+  # tree was built (flow/scripts/pre_cts.tcl).
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
@@ -65,6 +68,16 @@ foreach pin $sinks {
   }
   dict lappend arrivals $clock [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
 }
+
+# Every sink's arrival, for the spread by branch (scripts/targets/skew_branches.py).
+set arrivals_file [file join [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "."}] skew_$corner.arrivals]
+set out [open $arrivals_file w]
+foreach clock {clk lite_clk} {
+  foreach sink [dict get $arrivals $clock] {
+    puts $out [format "%.1f %s %s" [lindex $sink 0] $clock [lindex $sink 1]]
+  }
+}
+close $out
 
 # VERDICT
 

@@ -1,0 +1,22 @@
+# Flow settings from the clock tree on. flow/config.mk includes this file;
+# the Makefile's stamps count it in the clock-tree stage and not before.
+
+# CLOCK TREE
+
+# SRAM clock pins come off before the tree and hang on their unit's register
+# tree after it; clock wires are estimated on M5 (pre_cts.tcl).
+export PRE_CTS_TCL = $(BDEC_FLOW)/scripts/pre_cts.tcl
+# One buffer type, strong enough for the M5 trunks and the leaves alike, so
+# that insertion delay, and its spread between branches, stays short.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BDEC_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+
+# M8 and M9 carry the grid; signals stay on M2 to M7 (flow/config.mk).
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(BDEC_FLOW)/scripts/pre_final_report.tcl

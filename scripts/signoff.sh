@@ -1,0 +1,93 @@
+#!/bin/bash
+# Whole sign-off of the committed tree, from a clean checkout.
+#
+#   scripts/signoff.sh WORK_DIR        (make signoff)
+#
+# 1. Clones the commit at HEAD into WORK_DIR/src: committed files only, with
+#    a build folder of its own.
+# 2. Builds there from the RTL to the GDS (make final) at NUM_CORES threads.
+# 3. Runs the sign-off command on the result: signoff run signoff/bdec.toml,
+#    every check, in both modes of the configuration (func and shift).
+# 4. Runs the project's own scripts on the same result: scan shift through
+#    every chain of the final netlist, the four-state reset run, reset while
+#    idle on the final netlist from all-ones and random starts, skew at the
+#    slow, typical and fast corners on sign-off's extracted parasitics, Vt mix,
+#    utilization, idle power and throughput.
+#
+# Every step runs whatever the one before it gave, as far as its inputs
+# exist; WORK_DIR/summary.txt lists each step's verdict, and the script ends
+# non-zero when any step failed or could not run.
+set -uo pipefail
+
+work=${1:?usage: signoff.sh WORK_DIR}
+cores=${NUM_CORES:-8}
+root=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+summary=$work/summary.txt
+: >"$summary"
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  local start=$SECONDS
+  echo "== $name: $*" | tee -a "$summary"
+  "$@" >"$log" 2>&1
+  local status=$?
+  local verdict=PASS
+  [ $status -eq 0 ] || { verdict="FAIL (exit $status)"; failed=1; }
+  echo "   $name: $verdict in $((SECONDS - start)) s, log $log" | tee -a "$summary"
+  return $status
+}
+
+commit=$(git -C "$root" rev-parse HEAD) || { echo "not a git checkout"; exit 2; }
+if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
+  echo "note: the working tree has uncommitted changes; they are not in this run" | tee -a "$summary"
+fi
+echo "sign-off of commit $commit, $cores threads, started $(date -u +%FT%TZ)" | tee -a "$summary"
+
+rm -rf "$work/src"
+git clone --quiet --no-local --no-hardlinks "$root" "$work/src" || { echo "clone failed"; exit 2; }
+git -C "$work/src" checkout --quiet "$commit" || { echo "checkout failed"; exit 2; }
+cd "$work/src"
+
+step dictionary make dictionary
+step flow make final NUM_CORES="$cores"
+flow_ok=$?
+
+results=build/flow/results/asap7/bdec/base
+step signoff signoff run signoff/bdec.toml
+grep -E '^SIGNOFF ' "$work/signoff.log" | tail -n 1 | tee -a "$summary"
+
+# Sign-off's extracted parasitics, one file a corner.
+spef() {
+  find build/signoff -name "*$1*.spef" 2>/dev/null | sort | head -n 1
+}
+
+step scan_sim make scan_sim SCAN_NETLIST=$results/6_final.v
+step xcheck make xcheck
+step gatesim make gatesim GATESIM_NETLIST=$results/6_final.v
+step vt_mix make target_vt_mix
+step utilization make target_utilization
+for corner in slow typical fast; do
+  file=$(spef $corner)
+  if [ -z "$file" ]; then
+    echo "   skew_$corner: FAIL, no extracted parasitics for $corner under build/signoff" | tee -a "$summary"
+    failed=1
+    continue
+  fi
+  step skew_$corner make target_skew_$corner TARGET_SPEF_$(echo $corner | tr a-z A-Z)=$file
+done
+typical=$(spef typical)
+if [ -n "$typical" ]; then
+  step idle_power make target_idle_power TARGET_SPEF_TYPICAL=$typical
+else
+  echo "   idle_power: FAIL, no typical parasitics under build/signoff" | tee -a "$summary"
+  failed=1
+fi
+step throughput scripts/targets/throughput.sh build/targets/throughput
+
+echo "finished $(date -u +%FT%TZ); $([ $failed -eq 0 ] && echo 'every step passed' || echo 'some steps failed')" | tee -a "$summary"
+exit $failed
