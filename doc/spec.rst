@@ -203,6 +203,35 @@ enables below that. With no job and no reset, only ``bdec_regs``,
 ``bdec_control`` and the dictionary port's owed-beat counter are clocked. The
 dictionary port's own gate also stays open while beats are owed.
 
+The flow builds and repairs in a third mode, ``flow``. It is ``func`` with
+``scan_en`` left free, so that shift paths get hold repair, and without
+``lite_clk``: ``u_regs`` is timed on ``clk`` as the gate passes it. Paths
+inside ``u_regs`` then get one period instead of two, and crossings keep the
+same setup and hold edges. The AXI4-Lite port budgets keep the same internal
+1.5 ns. With ``lite_clk`` present, the tree builder built its branch apart
+from ``clk``, and with both corners loaded its latency mixed them.
+
+Clock tree
+^^^^^^^^^^
+
+The root gates sit near the clock pin, one for each unit and one for
+``u_regs``. The tree builder sees one clock through every gate, with the SRAM
+clock pins taken off, and builds each gated branch from ``BUFx12`` buffers.
+After the tree:
+
+* Each SRAM clock pin gets a buffer of its own at the pin, fed from the net
+  above the nearest leaf of its unit's branch through a tap buffer, so that no
+  leaf that clocks flops carries the SRAM's 25 fF or the wire to it.
+* Balancing (``flow/scripts/clock_balance.tcl``) aligns every leaf to the
+  latest branch median. Whole branches move by delay buffers ahead of their
+  root gates. A leaf far from the rest of its branch is fed from an earlier
+  net of the same branch through a tap buffer, and early leaves get delay
+  buffers. Leaves that no earlier net can serve, such as the loop SRAMs, raise
+  the target by up to 80 ps.
+
+Skew is measured by ``scripts/targets/skew.tcl``, one corner a session, over
+every flop and SRAM clock pin of both clocks.
+
 Both resets are synchronous and active low, and each lasts at least two cycles
 of its clock. Their effect at the ports is given in the Interface document.
 
@@ -271,16 +300,16 @@ edge on M4, so orientation N puts the pins to the west and FN to the east.
 Each pin side has a channel of at least 10 um, and facing pairs (FN then N)
 share one. From west to east:
 
-* x 5 to 82 um: ``u_lcm``, ``u_lsym0`` and ``u_lsym1`` on the north edge,
+* x 5 to 88 um: ``u_lcm``, ``u_lsym0`` and ``u_lsym1`` on the north edge,
   ``u_code_limits`` and ``u_code_bases`` on the south edge as a facing pair,
   with the bit unpacker, symbol decoder and header loader between them next
   to the ``s_axis`` pins.
-* x 85 to 177 um: ``u_cds0`` .. ``u_cds3`` on the north edge as two facing
+* x 90 to 179 um: ``u_cds0`` .. ``u_cds3`` on the north edge as two facing
   pairs, with the command decoder below them.
-* x 185 to 277 um: ``u_hist0`` .. ``u_hist3`` on the south edge as two facing
+* x 194 to 303 um: ``u_hist0`` .. ``u_hist3`` on the south edge as two facing
   pairs, with the copy engine, dictionary port and transform above them and
   the dictionary pins on the north edge above those.
-* East of 277 um: the output packer and the ``m_axis`` registers, with no
+* East of 303 um: the output packer and the ``m_axis`` registers, with no
   macro.
 
 North and south pins stay in the western 78% of the width, so that they clear
@@ -300,18 +329,21 @@ outline's cut line then falls at 8/9 of the core width.
 
 * North, west group: ``u_lcm`` (N) at x = 10 um with its own channel to the
   core edge, then ``u_lsym0`` (FN) and ``u_lsym1`` (N) as a facing pair that
-  shares one channel, ending at 70.2 um.
+  shares a 20 um channel, ending at 80.2 um.
 * South, west group: ``u_code_limits`` (FN) at x = 5 um and ``u_code_bases``
-  (N) as a pair, ending at 81.5 um. They are 46.8 um tall, which leaves about
+  (N) as a pair with a 15 um channel, ending at 86.5 um. They are 46.8 um tall, which leaves about
   31 um between them and the north row.
 * North, centre: ``u_cds0`` .. ``u_cds3`` as two facing pairs, from a quarter
   of the width or 10 um past the west group, whichever is further east.
 * South, east of centre: ``u_hist0`` .. ``u_hist3`` as two facing pairs from
   0.546 of the width. No two 84 um macros share x.
-* Channels are 10 um, the least for one pin side. The shared channels carry
-  soft placement blockages, which keep room for wires and for the hold
-  buffers at the SRAM inputs. Every macro row ends about 34 um west of the
-  cut line.
+* A channel on one pin side is 10 um. A shared channel takes the 390 signal
+  pins of each of two macros, which leave it on the vertical layers, and at
+  10 um those of the symbol and history pairs overflowed in global routing
+  (run grt-1). They are 20 um, and the limits and bases channel 15 um. The
+  shared channels carry soft placement blockages, which keep room for wires
+  and for the hold buffers at the SRAM inputs. Every macro row ends at least
+  15 um west of the cut line.
 
 Pins are placed by edge: 254 on M4 over 5 to 95% of the west edge, 180 on M5
 between 56 and 77% of the width on the north edge, 147 on M4 on the east edge,

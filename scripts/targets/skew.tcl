@@ -81,8 +81,11 @@ close $out
 
 # VERDICT
 
+# The plan's figure is the spread over both clocks' sinks together; each
+# clock's own spread is printed beside it.
+dict set arrivals "clk+lite_clk" [concat [dict get $arrivals clk] [dict get $arrivals lite_clk]]
 set passed 1
-foreach clock {clk lite_clk} {
+foreach clock {clk lite_clk clk+lite_clk} {
   set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
   if {[llength $sorted] == 0} {
     give_up skew "$clock reaches no register"
