@@ -1,5 +1,7 @@
 include = "signoff/bdec.limits.toml"
 design = "design.json"
+# Gate-level runs of 70,000 cells take many times the RTL's.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/bdec/base/1_2_yosys.v"
@@ -39,7 +41,12 @@ reason = "flops become scan flops at the floorplan and are stitched into chains 
 # Feed points at the chip's bumps, 50 um apart on each rail, printed from the
 # floorplan by make power_sources. They follow the M9 straps, so they are
 # printed again whenever the core width changes.
+# Power and drop are taken over the workload's busy window, from the first
+# input beat to the last output beat, not over the idle time after it.
 [power]
+workload = "test=workload"
+from_ns = "work_start_ns"
+to_ns = "work_end_ns"
 sources.VDD = [
   ["M9", 24.08, 25.0],
   ["M9", 32.08, 25.0],
