@@ -131,6 +131,15 @@ report_place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DIR=$(abspath $(FLOW_DIR))/reports/place
 
+# The same for the routed database, with the slow corner's extracted
+# parasitics (REPORT_SPEF, from sign-off's run)
+REPORT_SPEF ?=
+.PHONY: report_final
+report_final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	  REPORT_ODB=$(abspath $(RESULTS)/6_final.odb) REPORT_SPEF=$(abspath $(REPORT_SPEF)) \
+	  REPORT_DIR=$(abspath $(FLOW_DIR))/reports/final
+
 # Layout picture of the placed database
 PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
 .PHONY: picture
@@ -179,7 +188,7 @@ SCAN_NETLIST ?= $(RESULTS)/3_3_scan.v
 GATESIM_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: scan_sim xcheck gatesim
-scan_sim: $(STAMPS)/global_place.done
+scan_sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan/scan_sim.sh $(SCAN_NETLIST) build/scan
 
 xcheck:

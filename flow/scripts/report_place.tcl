@@ -2,9 +2,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 set ::env(BDEC_SDC_MODE) func
-read_sdc $::env(BDEC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is reported with its tree and the slow corner's
+# extracted parasitics, a placed one with ideal clocks and estimated wires.
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BDEC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(REPORT_SPEF)
+} else {
+  read_sdc $::env(BDEC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set out $::env(REPORT_DIR)
 file mkdir $out
