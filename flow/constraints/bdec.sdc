@@ -118,7 +118,17 @@ if {$sdc_mode eq "shift"} {
   port_budget $core_outside {} [get_ports irq] 560
 
   # Resets, clock enable and scan
-  port_budget $core_outside $control_inputs $scan_outputs $half_period
+  if {$sdc_mode eq "flow"} {
+    # scan_en only moves in shift, whose 10 ns period leaves it 5 ns inside
+    # the block. Its tree to 8,300 flops needs more than half a core cycle
+    # (the first placement with 625 ps started 1.9 ns short).
+    # On clk the same inside budget is an input delay of 1250 - 5000 ps; the
+    # hold edge is the same.
+    port_budget $core_outside [get_ports scan_en] {} [expr {$clk_period - 5000}]
+    port_budget $core_outside [get_ports {core_rst_n lite_clk_en scan_in[*]}] $scan_outputs $half_period
+  } else {
+    port_budget $core_outside $control_inputs $scan_outputs $half_period
+  }
 
   # AXI4-Lite. The outside takes 1000 ps of the 2500 ps lite_clk period. On
   # clk in the flow mode the same internal 1500 ps is a budget of -250 ps
@@ -128,7 +138,7 @@ if {$sdc_mode eq "shift"} {
     set lite_budget 1000
   } else {
     set lite_outside $core_outside
-    set lite_budget [expr {1000 - 2 * $clk_period + $clk_period}]
+    set lite_budget [expr {1000 - $clk_period}]
   }
   port_budget $lite_outside [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
     s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready lite_rst_n}] \
@@ -138,5 +148,4 @@ if {$sdc_mode eq "shift"} {
 
 # EXCEPTIONS
 
-# None. In the flow mode scan_en is timed as a plain input of clk with half
-# the period outside, which is stricter than the shift mode's 10 ns.
+# None.
