@@ -412,3 +412,59 @@ All twelve runs take about 29 s of CPU together, and the bench builds in
 about 40 s. The bench keeps heavy tasks at one call site each, because
 Verilator inlines a task at every call and an earlier form of the bench took
 29 minutes to compile.
+
+Checks of our own
+-----------------
+
+Sign-off covers the bench, coverage, mutants, gate-level runs, equivalence,
+timing, layout and the decks. The scripts below cover what it does not. Each
+prints a PASS or FAIL line, exits non-zero when it fails or cannot run, and
+was seen to fail once on a broken input (runs checks-1 and targets-1).
+``make signoff`` runs all of them on the result of a clean build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Make target
+     - Checks
+   * - ``scripts/scan/scan_sim.sh``
+     - ``scan_sim``
+     - Every one of the 16 chains shifts a pattern through, with the length
+       the stitch gave it, on a gate-level netlist
+   * - ``scripts/xcheck/xcheck.sh``
+     - ``xcheck``
+     - Four-state RTL run in Icarus: no control output is unknown after
+       reset, and a register write gets its response
+   * - ``scripts/gatesim/gatesim.sh``
+     - ``gatesim``
+     - Reset while idle on a gate-level netlist from all-ones, all-zeros and
+       random starts: no ``s_axis`` beat taken in reset, every ready and
+       valid at its reset value, registers read back their reset values
+       (DR-1)
+   * - ``scripts/targets/skew.tcl``
+     - ``target_skew_slow`` and the other corners
+     - Spread of clock arrival over every flop and SRAM clock pin of
+       ``clk`` and ``lite_clk``, one corner a session, at most 80 ps
+   * - ``scripts/targets/vt_mix.tcl``
+     - ``target_vt_mix``
+     - SLVT cells at most 35% of the standard cells
+   * - ``scripts/targets/utilization.tcl``
+     - ``target_utilization``
+     - Floorplan-stage utilization of 48%, with the as-placed figure beside
+       it
+   * - ``scripts/targets/idle_power.sh``
+     - ``target_idle_power``
+     - Standard-cell power with clocks running and no job, at most 15% of
+       the power under the workload, both from one gate-level run of the
+       workload
+   * - ``scripts/targets/throughput.sh``
+     - none
+     - The workload run at RTL: at least 0.5 output bytes a cycle, literals
+       under a fifth of the bytes
+   * - ``scripts/check_floorplan.tcl``
+     - ``check_floorplan`` (CI)
+     - The placed block against the floorplan and scan targets
+
+The block is built and timed as one level, so sign-off's timing of the whole
+block is its flat timing; there is no hierarchy to time across.
