@@ -142,14 +142,15 @@ report_final:
 
 # Layout picture of the placed database
 PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
+PICTURE_NAME ?= placed
 .PHONY: picture
 picture:
 	mkdir -p $(FLOW_DIR)/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(FLOW_DIR)/picture/boxes.txt \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
-	PICTURE_BOXES=$(FLOW_DIR)/picture/boxes.txt PICTURE_PNG=$(abspath $(FLOW_DIR))/picture/placed.png \
+	PICTURE_BOXES=$(FLOW_DIR)/picture/boxes.txt PICTURE_PNG=$(abspath $(FLOW_DIR))/picture/$(PICTURE_NAME).png \
 	  klayout -zz -r flow/scripts/picture.py
-	cp $(FLOW_DIR)/picture/placed.png doc/placed.png
+	cp $(FLOW_DIR)/picture/$(PICTURE_NAME).png doc/$(PICTURE_NAME).png
 
 # Sign-off's [power] sources for the current floorplan
 .PHONY: power_sources

@@ -7,6 +7,7 @@ colors = {
     "die": (0x000000, 1),
     "core": (0x808080, 1),
     "cell": (0x4a78c8, 0),
+    "clock": (0xc020c0, 0),
     "macro": (0xd08020, 0),
     "blockage": (0xc03030, 2),
     "pin": (0x20a020, 0),

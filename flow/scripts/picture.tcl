@@ -11,13 +11,25 @@ proc box_line {kind box} {
 
 puts $out [box_line die [$block getDieArea]]
 puts $out [box_line core [$block getCoreArea]]
+# Clock gates and buffers that drive clock nets are drawn apart; taps and
+# fillers are left out.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out [box_line macro [$inst getBBox]]
-  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
-    puts $out [box_line cell [$inst getBBox]]
+    continue
   }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match FILLER* [$master getName]]
+      || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set kind cell
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set kind clock
+    }
+  }
+  puts $out [box_line $kind [$inst getBBox]]
 }
 foreach blockage [$block getBlockages] {
   puts $out [box_line blockage [$blockage getBBox]]
