@@ -120,3 +120,39 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - not counted
      - not counted
+   * - `cts-1 <cts-1.rst>`_
+     - Clock tree with SRAM clocks off the tree, repair after it
+     - 19.4
+     - 0
+     - 9.3 (propagated clocks)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `grt-1 <grt-1.rst>`_
+     - Global route of cts-1, repair with global-route parasitics
+     - 6.1
+     - 0
+     - 10.0
+     - 0 (after 28 extra iterations)
+     - not routed
+     - not counted
+     - not counted
+   * - `cts-balance <cts-balance.rst>`_
+     - Clock tree with balancing, six trials on place-5
+     - 0.2 (cts-exp8)
+     - not read
+     - 9.7 (cts-exp8)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `checks-1 <checks-1.rst>`_
+     - Own checks on broken inputs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
