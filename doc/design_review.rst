@@ -7,11 +7,15 @@ cases through it and reported the faults below, each with its failing case.
 The plan was fixed for each one. Bench runs are named by their plusargs
 (``test=core_reset`` is ``+test=core_reset``).
 
-Every bench run below passes in CI. Not run yet: the gate-level simulation
-from all ones (DR-1), the narrowed floorplan (DR-8), sign-off's ir check
-(DR-9), the first full pass (DR-10) and loop timing after extraction (DR-11).
-The loop stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps,
-stage 2 +281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
+Every bench run below passes in CI. The gate-level reset run (DR-1) passes
+on the placed scan netlist from all-ones, all-zeros and random starts and
+fails on the DR-1 fault put back (run checks-1). The clean build of run
+signoff-1 gives both utilization figures and the cell count after global
+route (DR-10). Not run yet: the gate-level runs on the final netlist (DR-1),
+the narrowed floorplan (DR-8), sign-off's ir check (DR-9), the counts on the
+final layout (DR-10) and loop timing after extraction (DR-11). The loop
+stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
++281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +37,10 @@ stage 2 +281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
        reset lasts at least two cycles, and port ready/valid outputs are
        masked low while the unit behind them is gated off.
      - ``test=core_reset`` (reset while idle), ``test=registers`` (beat
-       offered between two jobs), gate-level simulation from all ones
+       offered between two jobs), ``make gatesim`` (reset while idle on a
+       gate-level netlist from all-ones, all-zeros and random starts, run
+       checks-1), and sign-off's gatesim on the final netlist (run
+       signoff-1, not yet reached)
    * - DR-2
      - The 5-byte word 819 sits at offset 8191; one burst at base + 8176
        with ARLEN = 1 crosses 8192. Twenty-one words straddle a 4 KB
@@ -98,13 +105,16 @@ stage 2 +281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
      - The 46.8 um macros sit below the north row, facing pairs share
        channels, and the rows end at least 10 um west of the cut line.
      - The floorplan check in CI (orientation, pin sides, nothing in the
-       strip), and the narrowed floorplan's first placement
+       strip; runs ci-2 and ci-3, with the wider channels of run grt-1 the
+       rows end 15 um west of the cut line), and the narrowed floorplan's
+       first placement (not yet run)
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.
      - medium
      - ``power.sources`` at the chip's bump pitch, 50 um for each rail.
-     - Sign-off's ir check with those sources
+     - Sign-off's ir check with those sources, in the whole run of
+       signoff-1 (not yet reached)
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a
@@ -115,12 +125,18 @@ stage 2 +281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
        floorplan-stage figure of the frozen netlist; the as-placed figure is
        reported beside it. Room for hold buffers is kept near the SRAM pin
        channels.
-     - The first full pass, which reports both utilization figures and the
-       placed cell count
+     - The first full pass, signoff-1: 48.06% at the floorplan stage,
+       49.60% as placed and 73,222 cells after global route; sign-off's
+       figures on the final layout are still to come
    * - DR-11
      - The literal loop's 915 ps stage budget ignored clock derates and
        local skew, which take it to about 780 ps.
      - low
-     - The loop stages are designed to 780 ps, and the loop's SRAMs and
-       registers hang on one leaf branch of the tree.
-     - Placed timing of the loop's four stages at SS, then after extraction
+     - The loop stages are designed to 780 ps. The tree as built does not
+       put the loop on one leaf branch: the loop SRAMs hang on the symbol
+       decoder's branch and the loop registers sit in two units' branches,
+       and balancing holds every sink within 35 to 55 ps instead (runs
+       cts-balance, signoff-1).
+     - Placed timing of the loop's four stages at SS (run place-5), then
+       after extraction (``make report_final`` on signoff-1, not yet
+       reached)
