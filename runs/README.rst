@@ -156,3 +156,30 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - not counted
      - not counted
+   * - `ci-3 <ci-3.rst>`_
+     - Global placement, CI settings, whole CI command
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `route-1 <route-1.rst>`_
+     - Detailed routing of grt-1, stopped in the second pass
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 33,685 after the first pass
+     - not counted
+     - not counted
+   * - `signoff-1 <signoff-1.rst>`_
+     - Clean build; global route done, detailed routing running at landing
+     - 0.7 (global route)
+     - not read
+     - 10.0 (global route)
+     - 0 (after 16 extra iterations)
+     - not yet
+     - 73,222
+     - 28,472 with macros and taps
