@@ -182,4 +182,4 @@ Area is the standard-cell area without taps, as placed.
      - 0 (after 16 extra iterations)
      - not yet
      - 73,222
-     - 28,472 with macros and taps
+     - 9,911 with taps
