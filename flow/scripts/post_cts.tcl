@@ -97,22 +97,25 @@ foreach name [lsort [array names ::bdec_sram_clock]] {
   if {$best eq ""} {
     utl::error FLW 825 "post_cts: no leaf of [$root getName] for $name"
   }
+  # New names carry no hierarchy separator; an instance and a net never share
+  # a name, since the netlist writers give both the same identifier.
+  set tag [string map {/ _ . _} $name]
   set leaf_driver [$best getInst]
   set master [$leaf_driver getMaster]
   set input [[$leaf_driver findITerm A] getNet]
-  set tap [odb::dbInst_create $block $master "sram_clock_tap_$name"]
+  set tap [odb::dbInst_create $block $master "sram_clock_tap_$tag"]
   $tap setLocation {*}[$leaf_driver getLocation]
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $input
-  set tap_net [odb::dbNet_create $block "sram_clock_tap_$name"]
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$tag"]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
-  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$name"]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$tag"]
   # West of the pin, which is on the SRAM's west edge.
   $buffer setLocation [expr {$pin_x - [$master getWidth] - 2 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $tap_net
-  set net [odb::dbNet_create $block "sram_clock_$name"]
+  set net [odb::dbNet_create $block "sram_clock_net_$tag"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
