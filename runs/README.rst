@@ -175,11 +175,11 @@ Area is the standard-cell area without taps, as placed.
      - not counted
      - not counted
    * - `signoff-1 <signoff-1.rst>`_
-     - Clean build; global route done, detailed routing running at landing
+     - Clean build; stopped in the second pass of detailed routing
      - 0.7 (global route)
      - not read
      - 10.0 (global route)
      - 0 (after 16 extra iterations)
-     - not yet
+     - 33,365 after the first pass
      - 73,222
      - 9,911 with taps

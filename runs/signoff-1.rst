@@ -17,7 +17,7 @@ Flow
      - Result
    * - Synthesis
      - 4 min
-     - 
+     - 70,440 cells
    * - Floorplan, macros, taps, grid
      - 2 min
      - core 355.5 x 161.5 um, 48.06% at the floorplan stage
@@ -70,4 +70,37 @@ ungated part of ``clk``) and ``u_copy_engine.raw_beat[69]`` (latest).
 Detailed routing
 ----------------
 
-Started at 07:25 UTC.
+Started at 07:25 UTC at 8 threads. The first pass took 42 minutes and left
+nearly the same count as route-1 on the earlier floorplan, again mostly on
+M2::
+
+    [INFO DRT-0199]   Number of violations = 33365.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    224      0    107      0     39      0    149      0
+    EOL                  0   2210      0    373      0    157      0     12      0     49      0      0
+    Metal Spacing      201    765      0   1406      0    256      0     25      0    294      0     38
+    Recheck             11   4720      0   2768      0    676      0    272      0    205      0     81
+    Short                0   2806     95    571     14    298     17    104      0    246     40    180
+    eolKeepOut           0  11973      0   1224      0    639      0     61      0     38      0     21
+    [INFO DRT-0267] cpu time = 05:19:53, elapsed time = 00:42:09, memory = 30527.93 (MB), peak = 32254.24 (MB)
+
+So the wider channels, which halved global routing's extra iterations, do
+not touch detailed routing's problem, which is pin access on M2 across the
+placed cells. The run was stopped at 08:15 UTC, early in the second pass,
+for two reasons: the second pass of route-1 had taken over an hour without
+ending, so the GDS and the whole sign-off run could not have finished in this
+session, and the padded placement of run pad-1 needed the memory for its own
+first pass, which decides the next build.
+
+Found on the way: the netlist of this build cannot be simulated. The tap
+buffer that feeds each SRAM's clock buffer and its net had the same name, and
+the netlist writer gives both one identifier, so Verilator stopped
+(``Instance has the same name as variable: 'sram_clock_tap_u_cds2__u_macro'``,
+in the idle-power run on ``5_1_grt.odb``). Sign-off's gate-level runs would
+have failed the same way. Fixed in commit 6e3bb86 and checked on a clock-tree
+database of the next placement (the gate-level reset bench built and passed
+from all three starts).
+
+Not reached: a routed database, the GDS, the sign-off command and the own
+scripts that need the final layout (scan shift and reset on the final
+netlist, skew, idle power and loop timing with extracted parasitics).
