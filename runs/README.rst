@@ -183,3 +183,12 @@ Area is the standard-cell area without taps, as placed.
      - 33,365 after the first pass
      - 73,222
      - 9,911 with taps
+   * - `pad-1 <pad-1.rst>`_
+     - Cell padding trial to the first detailed-routing pass
+     - 0.7 (global route)
+     - not read
+     - 10.0 (global route)
+     - 0 (after 15 extra iterations)
+     - 33,691 after the first pass
+     - not counted
+     - not counted
