@@ -50,5 +50,29 @@ suspects. The next step is to read the first pass's marker list by cell type
 (``-output_drc`` with a report step of 1) on a small design of those cells,
 before the next clean build.
 
-The trial's second pass was still running when this was recorded. Padding is
-not adopted.
+Padding is not adopted.
+
+Second pass
+-----------
+
+To see whether the routing converges at all, the global-routed database of
+signoff-1 was routed again in a scratch folder at 14 threads, stopping after
+the second pass (``DETAILED_ROUTE_END_ITERATION=1``, which writes the marker
+list). The second pass took 30 minutes and cut the count by a factor of six::
+
+    [INFO DRT-0199]   Number of violations = 5684.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0    522      0     71      0     36      0      2      0      3      0      0
+    Metal Spacing      127    127      0    675      0     58      0      4      0    114      0      1
+    Short                0    304      6    158      0     76      0      1      0     27      0      0
+    eolKeepOut           0   2451      0    250      0    190      0     12      0      0      0      0
+    [INFO DRT-0267] cpu time = 06:19:15, elapsed time = 00:30:22, memory = 32189.02 (MB), peak = 37015.80 (MB)
+
+Of the 2,451 M2 end-of-line keep-out markers left, the cell under each lies
+in complex gates with many pins in a short width: ``AO221`` (756), ``OA211``
+(303), ``OA222`` (285), ``AO21`` (195), ``AO32`` (147), ``AO222`` (132).
+Scan flops carry 108. So the routing converges, and the first pass's count
+says little. The remaining markers are what later passes must clear, and
+keeping those gates off the hardest spots (or out of the netlist) is the
+lever if they do not. The earlier slow second pass of route-1 ran at 6
+threads beside another build.
