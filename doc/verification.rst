@@ -159,7 +159,10 @@ generator. Fields are little-endian.
      - Dictionary words as a share of commands, in 0.01 %. 0 for ERROR cases
    * - 14
      - 1
-     - Flags. Bit 0 set means that the code may be either 6 or 7
+     - Flags. Bit 0 set means that the code may be either 6 or 7. Bit 1 set
+       means that the stream's second dictionary word must be requested
+       before the first word's data arrives, and the bench holds that data
+       until then (at most 400 cycles)
    * - 15
      - 1
      - 0
@@ -203,8 +206,8 @@ Case groups
      - 400
      - The 21 dictionary words that cross a 4 KB boundary (DR-2)
    * - ``dr4.hex``
-     - 10
-     - 319
+     - 12
+     - 425
      - The literal after a copy with a block switch between (DR-4)
    * - ``traffic.hex``
      - 5
@@ -312,7 +315,12 @@ copy, command k+1 inserts literals, and the block switch to type 1 falls
 after the first of them. The variants use words with no suffix, a one-byte
 suffix, a long suffix, uppercase-all and omit-last, the four context modes,
 a history copy instead of a word, type 1 from the first literal, and
-literals right after an uncompressed meta-block.
+literals right after an uncompressed meta-block. Two more cases use a word
+with the suffix " the ". In the first, a literal and a second word follow,
+and the literal takes both context bytes from the suffix, so it must not
+wait for the first word's fetch (flag bit 1). In the second, an uncompressed
+meta-block follows, then a meta-block whose first literal takes its context
+from that block.
 
 Workload
 --------
@@ -357,7 +365,8 @@ Testbench
 the Interface document, not from the RTL. It drives the block at its ports
 only: an AXI4-Stream source with random gaps, a sink with random
 back-pressure, an AXI4 dictionary memory that answers each burst 16 cycles
-after its request, and an AXI4-Lite master on ``lite_clk``. Protocol checkers
+after its request (for a case with flag bit 1 it holds the first word until
+another word is requested), and an AXI4-Lite master on ``lite_clk``. Protocol checkers
 run in every run: TVALID and data stable until TREADY, contiguous TKEEP and the
 TLAST rules on both streams, and on the dictionary port 16-byte aligned
 addresses, ARSIZE 4, INCR bursts, no burst across a 4 KB boundary, at most
@@ -378,7 +387,8 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
    * - ``test=straddle``
      - The 21 straddling words with a 4 KB-aligned ``DICT_BASE``
    * - ``test=dr4``
-     - The DR-4 streams
+     - The DR-4 streams, and the second word requested while the first
+       word's data is held
    * - ``test=core_reset``
      - A core reset in mid-traffic with bursts outstanding: ports low during
        the reset, STATUS.CORE_RESET, SLVERR for START and ABORT, owed beats
@@ -398,7 +408,9 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
      - Every register, SLVERR cases, START with ABORT, byte strobes, writes
        with AW before W and W before AW, three to six cycles apart, no beat
        taken between jobs (DR-1), and an IRQ_STATUS clear swept across the
-       cycle in which DONE is set (the set must win)
+       cycle in which DONE is set (the set must win). An error posted with
+       no beat owed, with STATUS and IRQ_STATUS read across the posting
+       edge (STATUS leaves BUSY exactly when IRQ_STATUS.ERROR is set)
    * - ``test=workload``
      - The sustained workload with ``m_axis_tready`` and ``s_axis_tvalid``
        held high; prints ``FIGURE bytes_per_cycle``, ``FIGURE literal_pct``
@@ -408,10 +420,38 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
      - The same cases with heavier back-pressure and dictionary latencies of
        4 to 64 cycles
 
-All twelve runs take about 29 s of CPU together, and the bench builds in
+All twelve runs take about 39 s of CPU together, and the bench builds in
 about 40 s. The bench keeps heavy tasks at one call site each, because
 Verilator inlines a task at every call and an earlier form of the bench took
 29 minutes to compile.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes, but with signoff 1.6d five mutants first
+survived. Two of them got stronger tests. The ``test=registers`` sweep of
+the error posting kills the one that sets IRQ_STATUS.ERROR a cycle before
+STATUS leaves BUSY, and the held first word in ``test=dr4`` kills the one
+that makes every literal after a long suffix wait for its word's fetch. The
+same work found that clearing the suffix bytes on an uncompressed meta-block
+had no test, and ``dr4.hex`` now has a case for it.
+
+Three survive, and we list them as weaknesses of the bench:
+
+* ``rtl/bdec.v`` line 446 (the CDS3 read select 6 in ``hl_tbl_rdata``)
+  is equivalent. The table read data is used only in the symbol scan and in
+  the raw context-map copy, and neither is ever entered with select 6, so
+  the mutant changes no value that is consumed. An assertion in a scratch
+  copy of the RTL held over all twelve runs.
+* ``rtl/bdec_command_decoder.v`` line 509 (``limit_add != 0`` stuck at 1)
+  is equivalent. ``limit`` never exceeds the window size, so with a zero
+  addend the branch hands back ``limit`` unchanged. A scratch assertion
+  held in every run.
+* ``rtl/bdec_header_loader.v`` line 973 (``cm_run > cm_room`` stuck at 1)
+  adds one idle cycle to context-map parsing when a zero run ends inside
+  its row, and a zero write to a CDS2 row that a single-tree distance map
+  does not use. The specification sets no cycle count for header parsing,
+  so no check can be drawn from it without reading the RTL.
 
 Checks of our own
 -----------------

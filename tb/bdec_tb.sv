@@ -30,6 +30,9 @@ module bdec_tb;
   localparam int WAIT_STATUS_END = 1;
   localparam int WAIT_ABORTED    = 2;
 
+  localparam int POST_HOLDS = 8;            // input holds swept across the posting of an error
+  localparam int POST_SPAN  = 8;            // cycles either side of irq that are compared
+
   // RUN SETTINGS
   real         period_ns = 1.25;
   real         drive_delay = 0.125;
@@ -378,6 +381,7 @@ module bdec_tb;
   int      source_next = 0;         // first byte of the beat on offer
   int      source_taken = 0;
   int      source_gap_pct = 0;
+  longint  source_hold_until = 0;   // no beat is offered before this edge
   bit      input_done = 1'b0;
   longint  input_done_edge = 0;
   bit      input_started = 1'b0;
@@ -418,7 +422,8 @@ module bdec_tb;
         s_axis_tvalid = 1'b0;
       end else if (s_axis_tvalid && !fire && source_active) begin
         // hold the beat on offer
-      end else if (source_active && (source_next < source_length || source_next == 0)
+      end else if (source_active && cycle >= source_hold_until
+                   && (source_next < source_length || source_next == 0)
                    && int'(next_random() % 100) >= source_gap_pct) begin
         // an empty stream is one beat with TKEEP all zero and TLAST
         for (int i = 0; i < 16; i++) begin
@@ -611,6 +616,7 @@ module bdec_tb;
 
   // INTERRUPT TIMING
   bit irq_seen = 1'b0;             // irq was high since the bench cleared this
+  longint irq_rise_edge = 0;
 
   initial begin : irq_monitor
     bit irq_before;
@@ -625,6 +631,9 @@ module bdec_tb;
         if (!expect_error && (!output_done || output_done_edge > cycle || !input_done || input_done_edge > cycle)) begin
           fail("irq rose before both TLAST beats were taken");
         end
+      end
+      if (irq && !irq_before) begin
+        irq_rise_edge = cycle;
       end
       irq_before = irq;
       if (irq) begin
@@ -670,6 +679,7 @@ module bdec_tb;
   logic [31:0] lite_mask = 32'hffff_ffff;
   int          lite_reset_wait = -1;     // AXI4-Lite cycles after the handshake before a reset, or -1
   int          lite_reset_edges = 2;
+  longint      lite_read_edge = 0;       // edge at which the last read address was taken
 
   task automatic lite_drive_point();
     do @(posedge clk); while (!lite_clk_en);
@@ -757,6 +767,7 @@ module bdec_tb;
       end
       if (s_axil_arvalid && s_axil_arready) begin
         address_done = 1'b1;
+        lite_read_edge = cycle + 1;
       end
       if (s_axil_rvalid && s_axil_rready) begin
         data = s_axil_rdata;
@@ -1008,6 +1019,7 @@ module bdec_tb;
     expect_error = case_outcome != 0;
     expect_code = case_code;
     expect_either = case_flags[0];
+    u_memory.hold_first = case_flags[1];
     disturbed = 1'b0;
     source_at = case_in_at;
     source_length = case_in_length;
@@ -1593,6 +1605,14 @@ module bdec_tb;
     int passes;
     int kept;
     int cleared;
+    int failing;
+    int read_at;
+    int distance;
+    int gap_pct;
+    longint start_edge;
+    longint read_edge;
+    int status_left_busy [POST_SPAN * 2 + 1];
+    int irq_status_set [POST_SPAN * 2 + 1];
 
     load_cases("tests/cases/normal.hex", 0, case_list);
     case_label = "registers";
@@ -1845,6 +1865,86 @@ module bdec_tb;
     end
     write_register(REG_IRQ_ENABLE, 32'h0);
     irq_enable = 32'h0;
+    stop_on_failure();
+
+    // ERROR POSTED TO STATUS AND IRQ_STATUS TOGETHER
+    // An empty stream fails at once with no dictionary beat owed. Each pass
+    // reads one of the two registers at a fixed time after START and holds
+    // the input one cycle longer than the pass before, so that the reads
+    // cross the edge at which the error is posted. A read is placed by its
+    // distance from the rise of irq in its own pass, and at every distance
+    // STATUS must have left BUSY exactly when IRQ_STATUS.ERROR reads set.
+    load_cases("tests/cases/malformed.hex", REGION_BYTES, probe_list);
+    failing = -1;
+    foreach (probe_list[i]) begin
+      read_case(probe_list[i]);
+      if (case_outcome != 0 && case_in_length == 0) begin
+        failing = i;
+      end
+    end
+    if (failing < 0) begin
+      fail_now("malformed.hex holds no empty stream");
+    end
+    foreach (status_left_busy[i]) begin
+      status_left_busy[i] = -1;
+      irq_status_set[i] = -1;
+    end
+    gap_pct = source_gap_pct;
+    source_gap_pct = 0;
+    set_irq_enable(32'h2);
+    read_at = 0;
+    for (int pass = 0; pass <= 2 * POST_HOLDS; pass++) begin
+      prepare_case(probe_list[failing], pass == 0 ? "registers, error posting, first pass"
+                   : $sformatf("registers, error posting, %s read, input held %0d cycles",
+                               pass % 2 ? "STATUS" : "IRQ_STATUS", (pass - 1) / 2));
+      source_hold_until = RUN_CYCLES;
+      irq_rise_edge = 0;
+      start_job();
+      start_edge = cycle;
+      source_hold_until = start_edge + (pass == 0 ? 0 : (pass - 1) / 2);
+      if (pass > 0) begin
+        wait_cycles(read_at);
+        read_register(pass % 2 ? REG_STATUS : REG_IRQ_STATUS, value);
+        read_edge = lite_read_edge;
+      end
+      await_end(WAIT_IRQ_STATUS, 32'h2);
+      check_outcome();
+      if (irq_rise_edge == 0) begin
+        fail_now("irq did not rise for the error");
+      end
+
+      // The first pass times the rise of irq. A read takes its sample three
+      // or four cycles after the call, so the reads of the other passes fall
+      // from about four cycles after the rise to four before it.
+      if (pass == 0) begin
+        read_at = int'(irq_rise_edge - start_edge) - 4 + POST_HOLDS / 2;
+      end else begin
+        distance = int'(read_edge - irq_rise_edge);
+        if (distance >= -POST_SPAN && distance <= POST_SPAN) begin
+          if (pass % 2) begin
+            status_left_busy[distance + POST_SPAN] = !value[0];
+          end else begin
+            irq_status_set[distance + POST_SPAN] = value[1];
+          end
+        end
+      end
+    end
+    source_gap_pct = gap_pct;
+    source_hold_until = 0;
+
+    case_label = "registers, error posting";
+    foreach (status_left_busy[i]) begin
+      if (status_left_busy[i] >= 0 && irq_status_set[i] >= 0 && status_left_busy[i] != irq_status_set[i]) begin
+        fail($sformatf("%0d cycles from the rise of irq, STATUS %s BUSY while IRQ_STATUS.ERROR reads %0d",
+                       i - POST_SPAN, status_left_busy[i] ? "has left" : "still shows", irq_status_set[i]));
+      end
+    end
+    for (int i = POST_SPAN - 1; i <= POST_SPAN + 1; i++) begin
+      if (status_left_busy[i] < 0 || irq_status_set[i] < 0) begin
+        fail($sformatf("no read of both STATUS and IRQ_STATUS %0d cycles from the rise of irq", i - POST_SPAN));
+      end
+    end
+    set_irq_enable(32'h0);
     stop_on_failure();
 
     // every case of the group decodes after all this

@@ -29,6 +29,8 @@ module bdec_tb_dict_memory (
   bit           requests_allowed = 1'b0;
   bit           inject_error = 1'b0;     // answer the next beat with SLVERR
   bit           new_job = 1'b0;          // bursts still owed now belong to an earlier job
+  bit           hold_first = 1'b0;       // answer the job's first word only once another is requested
+  int           hold_limit = 400;        // cycles the first word is held at most
 
   // STATE SEEN BY THE BENCH
   bit           loaded = 1'b0;
@@ -42,6 +44,8 @@ module bdec_tb_dict_memory (
   int           bursts = 0;
   int           split_pairs = 0;
   int           injected = 0;
+  int           job_bursts = 0;
+  bit           holding = 1'b0;          // the first word waits for the next request
   longint       cycle = 0;
   longint       owed_zero_edge = 0;      // edge at which the last owed beat was taken
   bit           idle_last = 1'b0;        // nothing owed after the last edge
@@ -124,12 +128,20 @@ module bdec_tb_dict_memory (
     return line;
   endfunction
 
+  function automatic void release_held(input longint due);
+    for (int i = 0; i < queue.size(); i++) begin
+      queue[i].due = due;
+    end
+    holding = 1'b0;
+  endfunction
+
   // REQUEST CHECKS
   task automatic take_request(input logic [31:0] address, input logic [7:0] length);
     burst_t burst;
     longint offset;
     int latency;
     logic [31:0] last_end;
+    bit continued;
 
     bursts++;
     if (!requests_allowed) begin
@@ -163,7 +175,8 @@ module bdec_tb_dict_memory (
       offset = 0;
     end
 
-    if (split_check_valid && last_end_address == address && address[11:0] == 12'h0) begin
+    continued = split_check_valid && last_end_address == address && address[11:0] == 12'h0;
+    if (continued) begin
       split_pairs++;
     end
     last_end = address + 32'(16 * (length + 1));
@@ -177,7 +190,15 @@ module bdec_tb_dict_memory (
     burst.offset = offset[31:0];
     burst.beats = length + 1;
     burst.sent = 0;
-    burst.due = cycle + 1 + latency;
+    if (holding && !continued) begin
+      release_held(cycle + 1 + latency);
+    end
+    if (hold_first && job_bursts == 0) begin
+      holding = 1'b1;
+    end
+    job_bursts++;
+
+    burst.due = cycle + 1 + (holding ? hold_limit : latency);
     burst.stale = 1'b0;
     queue.push_back(burst);
     outstanding_bursts++;
@@ -188,6 +209,9 @@ module bdec_tb_dict_memory (
   endtask
 
   function automatic void mark_stale();
+    if (holding) begin
+      release_held(cycle + 1 + latency_min);
+    end
     for (int i = 0; i < queue.size(); i++) begin
       if (!queue[i].stale) begin
         queue[i].stale = 1'b1;
@@ -287,6 +311,12 @@ module bdec_tb_dict_memory (
       if (new_job) begin
         mark_stale();
         new_job = 1'b0;
+        job_bursts = 0;
+      end
+
+      if (holding && queue.size() != 0 && cycle + 1 >= queue[0].due) begin
+        fail($sformatf("the first word's data was held %0d cycles and no other word was requested", hold_limit));
+        release_held(queue[0].due);
       end
 
       arready = (next_random() % 100) < arready_pct;
