@@ -247,6 +247,8 @@ module bdec_command_decoder (
     end
   endfunction
 
+  // Synthesis keeps the binary state codes, so that the RTL check pairs them by name.
+  (* fsm_encoding = "none" *)
   reg [4:0]  state;
   reg        error_q;
 

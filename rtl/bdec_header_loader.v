@@ -185,6 +185,9 @@ module bdec_header_loader (
   integer i;
 
   reg [53:0]  state;                        // one-hot
+  // Synthesis keeps the binary codes of dec_ret and phase. Neither is reset,
+  // so the RTL check can pair them with the netlist only by name.
+  (* fsm_encoding = "none" *)
   reg [1:0]   dec_ret;                      // state after the symbol: map, count or length
   reg [5:0]   dec_sym;
   reg         dec_small;                    // code length below 16
@@ -192,6 +195,7 @@ module bdec_header_loader (
   reg         dec_space_end;
   reg [4:0]   dec_map_value;                // context map value before move-to-front
   reg         dec_map_is_value;
+  (* fsm_encoding = "none" *)
   reg [2:0]   phase;
   reg [1:0]   cat;
   reg [4:0]   tree_idx;
