@@ -8,14 +8,14 @@ The plan was fixed for each one. Bench runs are named by their plusargs
 (``test=core_reset`` is ``+test=core_reset``).
 
 Every bench run below passes in CI. The gate-level reset run (DR-1) passes
-on the placed scan netlist from all-ones, all-zeros and random starts and
-fails on the DR-1 fault put back (run checks-1). The clean build of run
-signoff-1 gives both utilization figures and the cell count after global
-route (DR-10). Not run yet: the gate-level runs on the final netlist (DR-1),
-the narrowed floorplan (DR-8), sign-off's ir check (DR-9), the counts on the
-final layout (DR-10) and loop timing after extraction (DR-11). The loop
-stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
-+281.8 ps, stage 3 +219.8 ps, stage 4 +827.2 ps of slack).
+on the placed scan netlist and on the final netlist of run signoff-2, from
+all-ones, all-zeros and random starts, and fails on the DR-1 fault put back
+(run checks-1). Run signoff-2, the first build to GDS, gives sign-off's ir
+check (DR-9), the counts on the final layout (DR-10) and loop timing after
+extraction (DR-11). Not run yet: the narrowed floorplan (DR-8). The loop
+stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
+(run place-5) and is -10.8, +131.8, +60.3 and +764.0 ps with sign-off's
+extracted parasitics of signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,8 @@ stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
      - ``test=core_reset`` (reset while idle), ``test=registers`` (beat
        offered between two jobs), ``make gatesim`` (reset while idle on a
        gate-level netlist from all-ones, all-zeros and random starts, run
-       checks-1), and sign-off's gatesim on the final netlist (run
-       signoff-1, not yet reached)
+       checks-1, and on the final netlist in signoff-2), and sign-off's
+       gatesim on the synthesized and final netlists (run signoff-2)
    * - DR-2
      - The 5-byte word 819 sits at offset 8191; one burst at base + 8176
        with ARLEN = 1 crosses 8192. Twenty-one words straddle a 4 KB
@@ -113,8 +113,8 @@ stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
        drop along it.
      - medium
      - ``power.sources`` at the chip's bump pitch, 50 um for each rail.
-     - Sign-off's ir check with those sources, in the whole run of
-       signoff-1 (not yet reached)
+     - Sign-off's ir check with those sources (run signoff-2): VDD passes,
+       VSS drops 2.29% at ``u_code_limits`` against 2%, which is open
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a
@@ -125,9 +125,8 @@ stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
        floorplan-stage figure of the frozen netlist; the as-placed figure is
        reported beside it. Room for hold buffers is kept near the SRAM pin
        channels.
-     - The first full pass, signoff-1: 48.06% at the floorplan stage,
-       49.60% as placed and 73,222 cells after global route; sign-off's
-       figures on the final layout are still to come
+     - Run signoff-2 on the final layout: 48.06% at the floorplan stage,
+       49.60% as placed and 73,222 cells, which stays open against 50,000
    * - DR-11
      - The literal loop's 915 ps stage budget ignored clock derates and
        local skew, which take it to about 780 ps.
@@ -137,6 +136,7 @@ stages' placed timing at SS is in run place-5 (stage 1 +48.0 ps, stage 2
        decoder's branch and the loop registers sit in two units' branches,
        and balancing holds every sink within 35 to 55 ps instead (runs
        cts-balance, signoff-1).
-     - Placed timing of the loop's four stages at SS (run place-5), then
-       after extraction (``make report_final`` on signoff-1, not yet
-       reached)
+     - Timing of the loop's four stages at SS as placed (run place-5) and
+       after extraction (``make report_final`` on signoff-2). Stage 1, from
+       the literal symbol SRAM to the context-map address, misses by
+       10.8 ps after extraction and is left to the routed-database ECO

@@ -7,7 +7,9 @@
 #    a build folder of its own.
 # 2. Builds there from the RTL to the GDS (make final) at NUM_CORES threads.
 # 3. Runs the sign-off command on the result: signoff run signoff/bdec.toml,
-#    every check, in both modes of the configuration (func and shift).
+#    every check, in both modes of the configuration (func and shift). The
+#    run writes runs/signoff.csv (--record) where the clone has none, or
+#    where SIGNOFF_RECORD is set, and the file is kept in WORK_DIR.
 # 4. Runs the project's own scripts on the same result: scan shift through
 #    every chain of the final netlist, the four-state reset run, reset while
 #    idle on the final netlist from all-ones and random starts, skew at the
@@ -21,7 +23,8 @@ set -uo pipefail
 
 work=${1:?usage: signoff.sh WORK_DIR}
 cores=${NUM_CORES:-8}
-root=$(cd "$(dirname "$0")/.." && pwd)
+# The checkout to sign off: make runs this from a copy, in the project root.
+root=$(cd "${BDEC_ROOT:-$PWD}" && pwd)
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 summary=$work/summary.txt
@@ -58,12 +61,25 @@ step flow make final NUM_CORES="$cores"
 flow_ok=$?
 
 results=build/flow/results/asap7/bdec/base
-step signoff signoff run signoff/bdec.toml
+# The first whole run writes the figures that later runs are compared with.
+record=
+if [ ! -f runs/signoff.csv ] || [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=--record
+fi
+step signoff signoff run signoff/bdec.toml $record
+[ -z "$record" ] || cp runs/signoff.csv "$work/signoff.csv"
 grep -E '^SIGNOFF ' "$work/signoff.log" | tail -n 1 | tee -a "$summary"
 
-# Sign-off's extracted parasitics, one file a corner.
+# Sign-off's extracted parasitics, one file a corner, named by the kit's
+# corner (SS, TT, FF).
 spef() {
-  find build/signoff -name "*$1*.spef" 2>/dev/null | sort | head -n 1
+  local name
+  case $1 in
+    slow) name=SS ;;
+    typical) name=TT ;;
+    fast) name=FF ;;
+  esac
+  find build/signoff -path "*/parasitics/$name.spef" 2>/dev/null | sort | head -n 1
 }
 
 step scan_sim make scan_sim SCAN_NETLIST=$results/6_final.v

@@ -3,10 +3,14 @@ design = "design.json"
 # Gate-level runs of 70,000 cells take many times the RTL's.
 patience = 3
 
+# The flow's folder; -D flow=DIR judges another build of the same sources.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/bdec/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bdec/base/6_final.odb"
-gds = "build/flow/results/asap7/bdec/base/6_final.gds"
+synth = "$flow/results/asap7/bdec/base/1_2_yosys.v"
+odb = "$flow/results/asap7/bdec/base/6_final.odb"
+gds = "$flow/results/asap7/bdec/base/6_final.gds"
 
 # MODES
 
@@ -27,6 +31,29 @@ model = ["rtl/macro_models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macro_models/fakeram7_64x256.v"]
+
+# PORTS HELD BY THE PROTOCOL
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arburst", "m_axi_arsize",
+         "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "dictionary reads are INCR bursts of 16-byte beats from 16-byte aligned addresses, at most four beats long"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[2]", "s_axil_wdata[3]"]
+reason = "no writable register has bits 3:2 (CTRL and IRQ_ENABLE use bits 1:0, DICT_BASE bits 31:4)"
 
 # SCAN
 

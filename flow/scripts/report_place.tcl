@@ -9,7 +9,11 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(BDEC_SDC)
   set_propagated_clock [all_clocks]
+  # Sign-off writes the parasitics of a flat layout with | as the divider,
+  # since cell names hold a slash.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(REPORT_SPEF)] 1]
   read_spef -corner slow $::env(REPORT_SPEF)
+  sta::set_path_divider /
 } else {
   read_sdc $::env(BDEC_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -22,6 +22,7 @@ cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work/run/tests/cases" "$work/run/build"
 work=$(cd "$work" && pwd)
 odb=$(cd "$(dirname "$odb")" && pwd)/$(basename "$odb")
+[ -z "$spef" ] || spef=$(cd "$(dirname "$spef")" && pwd)/$(basename "$spef")
 
 # NETLIST
 

@@ -26,7 +26,11 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 if {$spef ne ""} {
+  # Sign-off writes the parasitics of a flat layout with | as the divider,
+  # since cell names hold a slash.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
+  sta::set_path_divider /
   set parasitics "extracted"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
