@@ -12,7 +12,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BDEC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Margins for repair on estimated wires. After detailed routing and
+# extraction (run signoff-2), setup lost up to 74 ps on one long net, hold at
+# FF lost up to 29 ps on scan inputs, and four buffered high-fanout nets rose
+# to 425 ps against the 320 ps slew limit.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # ROUTING
 

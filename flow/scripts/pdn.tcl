@@ -36,23 +36,38 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps lie under the M9 straps of their own net, plus one VSS strap west
+# of the first M9 pair. Without that strap pdngen trims M8 back to the first
+# M7 strap, and the cells along the west edge hang on M6 alone.
+set m7_offset [expr {fmod($m9_offset + $step, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$step - 0.544}] -pitch $mesh_pitch -offset $m7_offset \
+  -starts_with GROUND
+
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset \
   -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's default arrays between M5 and M8 and between M8 and M9 break
-# the via spacing rules of the deck, so both get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A via stack from M5 straight to M8 draws M6 and M7 pads as tall as an M8
+# strap, which the deck rejects (M6.W.2, V7.M7.EN.1), so each layer joins the
+# next. pdngen's default arrays between M6 and M7 and between M8 and M9 break
+# the via spacing rules, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 
-# M5 straps run over each SRAM, cross its M4 supply pins and reach the mesh.
+# M5 straps run over each SRAM, cross its M4 supply pins and join the core
+# grid's M6 straps above it. They lie at half the core pitch, because at the
+# core pitch the drop at the SRAMs' M4 pins broke the limit.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M6}
