@@ -233,8 +233,12 @@ target_idle_power: dictionary
 RELEASE_DIR ?= build/release
 
 .PHONY: signoff
+# The script runs from a copy, since bash reads a script as it goes and the
+# run takes hours while the tree may change.
 signoff:
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	cp scripts/signoff.sh $(RELEASE_DIR)/signoff.sh
+	BDEC_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) $(RELEASE_DIR)/signoff.sh $(RELEASE_DIR)
 
 .PHONY: clean_flow
 clean_flow:
