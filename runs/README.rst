@@ -192,3 +192,30 @@ Area is the standard-cell area without taps, as placed.
      - 33,691 after the first pass
      - not counted
      - not counted
+   * - `signoff-2 <signoff-2.rst>`_
+     - Clean build to GDS and the whole sign-off run
+     - -73.2 (extracted)
+     - -129.4 (extracted, 6 endpoints)
+     - -18.7 at FF (extracted)
+     - 0
+     - 0 after 9 iterations; sign-off's deck: M6.W.2 572, V7.M7.EN.1 114
+     - 73,222
+     - 9,647
+   * - `eco-1 <eco-1.rst>`_
+     - Timing ECO on signoff-2's routed database, stopped in detailed routing
+     - +0.3 (repair's estimate)
+     - not read
+     - +10.0 (repair's estimate)
+     - not read
+     - over 1.27 million at 30%, every net rerouted over the old wires
+     - not counted
+     - not counted
+   * - `pdn-1 <pdn-1.rst>`_
+     - Floorplan with M6 and M7 straps, deck and drop estimate
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - M6.W.2 and V7.M7.EN.1 0 on the floorplan
+     - not placed
+     - not placed

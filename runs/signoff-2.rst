@@ -127,7 +127,62 @@ The skew and idle-power steps looked for ``*slow*.spef`` while sign-off
 names its files by the kit's corner (``parasitics/SS.spef``), so they never
 ran. The script now maps slow, typical and fast to SS, TT and FF, and the
 three scripts that read sign-off's parasitics set its path divider (``|``)
-first. Their figures on this build are below.
+first. Run by hand on this build with sign-off's parasitics::
+
+    FAIL skew clk+lite_clk slow 108.8 ps over 8361 sinks, at most 80 ps (459.5 ps at u_copy_engine.s2_select_ring[0]$_DFF_P_/CLK, 568.3 ps at u_copy_engine.u_output_packer.ring[1]$_DFF_P_/CLK)
+    FAIL skew clk+lite_clk typical 94.2 ps over 8361 sinks, at most 80 ps
+    FAIL skew clk+lite_clk fast 86.5 ps over 8361 sinks, at most 80 ps
+    PASS skew lite_clk slow 4.7 ps over 120 sinks, at most 80 ps
+    PASS idle_power idle 0.805 mW is 4.2% of workload 19.207 mW (standard cells, typical), at most 15%
+
+Balancing saw 35 ps on estimated M5 wires. With extraction the clock pins of
+each root gate's branch arrive at SS within these windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Clock pins
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``clk_ce`` (copy engine)
+     - 2,959
+     - 492.4
+     - 611.3
+   * - ``clk_hl`` (header loader)
+     - 1,785
+     - 529.0
+     - 570.8
+   * - ``clk_dp`` (dictionary port)
+     - 1,247
+     - 521.6
+     - 536.9
+   * - ``clk_cd`` (command decoder)
+     - 1,007
+     - 525.5
+     - 537.5
+   * - ``clk_bu`` (bit unpacker)
+     - 820
+     - 540.0
+     - 564.0
+   * - ``clk_sd`` (symbol decoder)
+     - 347
+     - 539.2
+     - 563.3
+   * - ``clk_regs``
+     - 61
+     - 507.4
+     - 547.1
+
+Most pins lie between 520 and 560 ps. The copy engine's branch alone spans
+119 ps: its latest leaves (``clknet_leaf_199`` to ``_209``, 14 flops each)
+sit near 610 ps, and one of its leaf nets spans 129 um. The balancing script
+sets its pads and taps from M5 wire estimates, and the routed leaves and
+taps are slower than that where they run long on lower layers.
+
+The loop stages after extraction (``make report_final`` with sign-off's SS
+parasitics): stage 1 -10.8 ps, stage 2 +131.8 ps, stage 3 +60.3 ps,
+stage 4 +764.0 ps.
 
 What failed or went unchecked
 -----------------------------
