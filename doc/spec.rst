@@ -327,6 +327,12 @@ height-to-width ratio of 0.4545, the core is 355.5 by 161.5 um, and a 2 um
 margin snapped to the row grid gives a die of 359.6 by 165.6 um. The narrowed
 outline's cut line then falls at 8/9 of the core width.
 
+This outline is now fixed in the flow settings (``DIE_AREA`` and
+``CORE_AREA``), because a core recomputed from each netlist moves the M9
+straps, the pins and the bump sources with every change of the netlist's
+area. The netlist after the state-encoding change is 0.07% smaller and
+fills it to 48.03%.
+
 * North, west group: ``u_lcm`` (N) at x = 10 um with its own channel to the
   core edge, then ``u_lsym0`` (FN) and ``u_lsym1`` (N) as a facing pair that
   shares a 20 um channel, ending at 80.2 um.

@@ -45,9 +45,11 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # Utilization counts the netlist with scan flops, so the flops are swapped
 # before the core is sized.
 export PRE_FLOORPLAN_TCL = $(BDEC_FLOW)/scripts/scan_swap.tcl
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.4545
-export CORE_MARGIN = 2
+# The outline is fixed, so that the M9 straps, the pins and the bump
+# sources stay where they are when the netlist changes. It was sized at 48%
+# utilization and an aspect ratio of 2.2 from the netlist of run signoff-2.
+export DIE_AREA = 0 0 359.608 165.624
+export CORE_AREA = 2.052 2.160 357.588 163.620
 export FOOTPRINT_TCL = $(BDEC_FLOW)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BDEC_FLOW)/scripts/macro_place.tcl
 export PDN_TCL = $(BDEC_FLOW)/scripts/pdn.tcl

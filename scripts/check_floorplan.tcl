@@ -27,7 +27,8 @@ while {[gets $config line] >= 0} {
   }
 }
 close $config
-foreach {key expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_UTILIZATION 48} {
+foreach {key expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
+                        DIE_AREA {0 0 359.608 165.624} CORE_AREA {2.052 2.160 357.588 163.620}} {
   if {![dict exists $settings $key] || [dict get $settings $key] ne $expected} {
     fail "$key must be $expected in the flow settings"
   } else {
