@@ -13,11 +13,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BDEC_FLOW)/scripts/post_cts.tcl
 # Margins for repair on estimated wires. After detailed routing and
-# extraction (run signoff-2), setup lost up to 74 ps on one long net, hold at
-# FF lost up to 29 ps on scan inputs, and four buffered high-fanout nets rose
-# to 425 ps against the 320 ps slew limit.
+# extraction (run signoff-2), setup lost up to 74 ps on one long net and four
+# buffered high-fanout nets rose to 425 ps against the 320 ps slew limit.
+# Hold lost up to 29 ps, but on 34 scan inputs only, and a 30 ps margin made
+# the tree stage repair 9,594 endpoints where 10 ps repairs 1,864, so hold
+# keeps 10 ps.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # ROUTING

@@ -219,3 +219,12 @@ Area is the standard-cell area without taps, as placed.
      - M6.W.2 and V7.M7.EN.1 0 on the floorplan
      - not placed
      - not placed
+   * - `margin-1 <margin-1.rst>`_
+     - New grid and margins, stopped in the tree stage's hold repair
+     - not read
+     - not read
+     - 9,594 endpoints under the 30 ps margin
+     - not routed
+     - not routed
+     - 70,355 (synthesized)
+     - not counted
