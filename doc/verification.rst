@@ -443,11 +443,11 @@ Three survive, and we list them as weaknesses of the bench:
   the raw context-map copy, and neither is ever entered with select 6, so
   the mutant changes no value that is consumed. An assertion in a scratch
   copy of the RTL held over all twelve runs.
-* ``rtl/bdec_command_decoder.v`` line 509 (``limit_add != 0`` stuck at 1)
+* ``rtl/bdec_command_decoder.v`` line 511 (``limit_add != 0`` stuck at 1)
   is equivalent. ``limit`` never exceeds the window size, so with a zero
   addend the branch hands back ``limit`` unchanged. A scratch assertion
   held in every run.
-* ``rtl/bdec_header_loader.v`` line 973 (``cm_run > cm_room`` stuck at 1)
+* ``rtl/bdec_header_loader.v`` line 977 (``cm_run > cm_room`` stuck at 1)
   adds one idle cycle to context-map parsing when a zero run ends inside
   its row, and a zero write to a CDS2 row that a single-tree distance map
   does not use. The specification sets no cycle count for header parsing,
