@@ -228,3 +228,12 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - 70,355 (synthesized)
      - not counted
+   * - `skew-grt-1 <skew-grt-1.rst>`_
+     - Clock arrival on signoff-2's databases, each estimate against extraction
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 73,222
+     - not counted

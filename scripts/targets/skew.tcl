@@ -30,7 +30,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-if {$spef ne ""} {
+set global_route [expr {[info exists ::env(TARGET_GLOBAL_ROUTE)] && $::env(TARGET_GLOBAL_ROUTE) ne ""
+  && $::env(TARGET_GLOBAL_ROUTE)}]
+if {$global_route && $spef ne ""} {
+  give_up skew "TARGET_GLOBAL_ROUTE and TARGET_SPEF both set"
+}
+if {$global_route} {
+  # A globally routed database (5_1_grt.odb): the flow's estimate on the
+  # route's own wires, layer by layer.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
+} elseif {$spef ne ""} {
   # Sign-off writes the parasitics of a flat layout with | as the divider,
   # since cell names hold a slash.
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
