@@ -32,7 +32,8 @@ FLOORPLAN_FILES := flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_FILES := flow/config.mk flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 PLACE_FILES := flow/scripts/post_place.tcl
-CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl
+CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
+	flow/scripts/clock_split.tcl flow/scripts/clock_route.tcl
 GRT_FILES :=
 ROUTE_FILES :=
 FINAL_FILES := flow/scripts/pre_final_report.tcl
@@ -88,8 +89,11 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The tree stage ends with balancing on a global route, in a session of its
+# own (flow/scripts/clock_route.tcl), from 4_1_cts.odb to 4_cts.odb.
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_route.tcl RUN_LOG_NAME_STEM=4_2_clock_route
 	touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done

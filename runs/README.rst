@@ -237,3 +237,21 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - 73,222
      - not counted
+   * - `clock-1 <clock-1.rst>`_
+     - signoff-2's placement: leaf splitting, balancing in full on a global route; stopped in the routing stage's repair (EST-0104)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not routed
+     - not counted
+     - not counted
+   * - `clock-2 <clock-2.rst>`_
+     - signoff-3's placement: leaf splitting and routed balancing, through the routing stage's repair
+     - +40.0 (global route, repair's margin)
+     - not read
+     - +10.0 (global route, repair's margin)
+     - 0 (global route)
+     - not routed
+     - not counted
+     - not counted

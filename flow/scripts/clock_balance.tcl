@@ -30,7 +30,8 @@
 #
 # Steps 3 and 4 repeat, with parasitics estimated again between rounds.
 # Buffers are the tree's LVT flavour; each new instance and net is named
-# clock_balance_*.
+# clock_balance_* (clock_balance_grt_* on routed wires, run_routed below, which
+# clock_route.tcl runs after the tree stage on a global route).
 
 namespace eval ::clock_balance {
   variable tolerance 12.0
@@ -41,8 +42,18 @@ namespace eval ::clock_balance {
   variable tap_ps 15.0
   variable raise_cap 80.0
   variable count 0
+  # Names of new instances and nets: PREFIX_N and PREFIX_net_N, a prefix a
+  # stage, since each stage counts from one.
+  variable prefix clock_balance
   variable arrival_cache {}
   variable report ""
+  # placement: wires estimated from placement, clock wires on M5 (the tree
+  # stage); global_routing: from the global route, layer by layer (the
+  # routing stage, where each round's edits are routed incrementally).
+  variable parasitics placement
+  variable incremental 0
+  # Further arguments for each incremental global route.
+  variable route_args {}
 }
 
 proc ::clock_balance::output_iterm {inst} {
@@ -138,7 +149,22 @@ proc ::clock_balance::mean_arrival {sinks} {
 
 # {net driver sinks branch arrival} for every leaf.
 proc ::clock_balance::measure {} {
-  estimate_parasitics -placement
+  variable parasitics
+  variable incremental
+  variable route_args
+  if {$parasitics eq "global_routing"} {
+    # The round's new buffers are legalized and their nets routed before
+    # the wires are estimated.
+    if {$incremental} {
+      detailed_placement
+      global_route -end_incremental {*}$route_args
+    }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set incremental 1
+  } else {
+    estimate_parasitics -placement
+  }
   set rows {}
   foreach leaf [leaves] {
     lassign $leaf net drv sinks
@@ -175,6 +201,7 @@ proc ::clock_balance::summary {title rows} {
 # A chain of n buffers ahead of an instance's input pin.
 proc ::clock_balance::pad {inst pin_name n} {
   variable count
+  variable prefix
   variable buffer_master
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -183,10 +210,10 @@ proc ::clock_balance::pad {inst pin_name n} {
   lassign [$inst getLocation] x y
   for {set i 0} {$i < $n} {incr i} {
     incr count
-    set buffer [odb::dbInst_create $block $master "clock_balance_$count"]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block "clock_balance_net_$count"]
+    set new_net [odb::dbNet_create $block "${prefix}_net_$count"]
     $new_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
@@ -301,13 +328,14 @@ proc ::clock_balance::reparent {inst late branch inner used_name} {
   # so that the net's own loads do not see it.
   dict set used $best 1
   variable count
+  variable prefix
   variable tap_master
   incr count
   set block [ord::get_db_block]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "clock_balance_$count"]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "${prefix}_$count"]
   $tap setLocation {*}[[[driver $best] getInst] getLocation]
   $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block "clock_balance_net_$count"]
+  set tap_net [odb::dbNet_create $block "${prefix}_net_$count"]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $best
   [$tap findITerm Y] connect $tap_net
@@ -329,7 +357,12 @@ proc ::clock_balance::run {report_file} {
   variable raise_cap
   variable count
   set report [open $report_file w]
-  puts $report "Clock balancing: mean late arrival of each leaf (ps), slow corner, clock wires on M5."
+  variable parasitics
+  if {$parasitics eq "global_routing"} {
+    puts $report "Clock balancing: mean late arrival of each leaf (ps), slow corner, wires from the global route."
+  } else {
+    puts $report "Clock balancing: mean late arrival of each leaf (ps), slow corner, clock wires on M5."
+  }
   puts $report "Branch lines: leaves, earliest, median, latest."
 
   set rows [measure]
@@ -405,6 +438,14 @@ proc ::clock_balance::run {report_file} {
   }
   puts $report "$count balancing buffers in all"
   close $report
+  variable incremental
+  variable route_args
+  if {$incremental} {
+    detailed_placement
+    global_route -end_incremental {*}$route_args
+    estimate_parasitics -global_routing
+    set incremental 0
+  }
 }
 
 # Rounds of moving late leaves (where allowed) and padding early ones.
@@ -448,4 +489,64 @@ proc ::clock_balance::leaf_rounds {target rounds move} {
     }
   }
   return $target
+}
+
+# Balancing on routed wires (the routing stage). The tree stage balanced on
+# estimated wires; what is left is a spread of some tens of ps, with a tail
+# of late leaves behind long nets. Moving leaves by taps overshoots on routed
+# wires, so here only delays are added:
+#  1. The target is the leaf arrival at the given percentile; leaves later
+#     than that are left as they are.
+#  2. Each branch moves by buffers ahead of its gate toward the target, no
+#     further than keeps its latest leaf within the tolerance over it.
+#  3. Leaves more than the tolerance early get buffers ahead of their input,
+#     in rounds.
+proc ::clock_balance::run_routed {report_file percentile} {
+  variable report
+  variable tolerance
+  variable step_ps
+  variable count
+  variable parasitics
+  set report [open $report_file w]
+  puts $report "Clock balancing on routed wires: mean late arrival of each leaf (ps), slow corner, $parasitics."
+  puts $report "Branch lines: leaves, earliest, median, latest."
+  set rows [measure]
+  summary "before" $rows
+  set values [lsort -real [lmap row $rows {lindex $row 4}]]
+  set index [expr {min([llength $values] - 1, int(floor($percentile / 100.0 * [llength $values])))}]
+  set target [lindex $values $index]
+  puts $report [format "target %.1f ps, the %g th percentile of %d leaves; %d leaves above it by up to %.1f ps" \
+    $target $percentile [llength $values] [expr {[llength $values] - 1 - $index}] \
+    [expr {[lindex $values end] - $target}]]
+  array set by_branch {}
+  foreach row $rows {
+    lappend by_branch([lindex $row 3]) [lindex $row 4]
+  }
+  set block [ord::get_db_block]
+  foreach branch [lsort [array names by_branch]] {
+    if {$branch eq "clk"} {
+      continue
+    }
+    set branch_values [lsort -real $by_branch($branch)]
+    set shift [expr {min($target - [median $branch_values],
+      $target + $tolerance - [lindex $branch_values end])}]
+    set n [expr {int(floor($shift / $step_ps))}]
+    if {$n > 0} {
+      pad [$block findInst $branch] CLK $n
+      puts $report [format "branch %s: %+.1f ps, %d buffers ahead of the gate" $branch $shift $n]
+    }
+  }
+  leaf_rounds $target 3 0
+  set rows [measure]
+  summary "after" $rows
+  puts $report "$count balancing buffers in all"
+  close $report
+  variable incremental
+  variable route_args
+  if {$incremental} {
+    detailed_placement
+    global_route -end_incremental {*}$route_args
+    estimate_parasitics -global_routing
+    set incremental 0
+  }
 }

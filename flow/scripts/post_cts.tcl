@@ -1,5 +1,6 @@
 # After the clock tree.
 #
+# 0. Leaves whose clock pins spread too far are split (clock_split.tcl).
 # 1. Each SRAM clock pin, taken off before the tree (pre_cts.tcl), is hung on
 #    its unit's register tree. A buffer of the leaf driver's type at the
 #    SRAM's pin drives that pin alone, so its clock slew is a leaf's. It is fed
@@ -14,6 +15,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# 0. Leaves whose clock pins spread too far are split (clock_split.tcl).
+source [file join [file dirname [info script]] clock_split.tcl]
+::clock_split::run $::env(REPORTS_DIR)/clock_split.rpt
 
 proc bdec_output_iterm {inst} {
   foreach iterm [$inst getITerms] {
