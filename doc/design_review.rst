@@ -8,14 +8,15 @@ The plan was fixed for each one. Bench runs are named by their plusargs
 (``test=core_reset`` is ``+test=core_reset``).
 
 Every bench run below passes in CI. The gate-level reset run (DR-1) passes
-on the placed scan netlist and on the final netlist of run signoff-2, from
-all-ones, all-zeros and random starts, and fails on the DR-1 fault put back
-(run checks-1). Run signoff-2, the first build to GDS, gives sign-off's ir
-check (DR-9), the counts on the final layout (DR-10) and loop timing after
+on the placed scan netlist and on the final netlists of runs signoff-2 and
+signoff-3, from all-ones, all-zeros and random starts, and fails on the DR-1
+fault put back (run checks-1). The clean builds give sign-off's ir check
+(DR-9), the counts on the final layout (DR-10) and loop timing after
 extraction (DR-11). Not run yet: the narrowed floorplan (DR-8). The loop
 stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
-(run place-5) and is -10.8, +131.8, +60.3 and +764.0 ps with sign-off's
-extracted parasitics of signoff-2.
+(run place-5), -10.8, +131.8, +60.3 and +764.0 ps with sign-off's extracted
+parasitics of signoff-2, and +50.2, +173.1, +145.3 and +748.5 ps with those
+of signoff-3 (``make report_final``).
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,9 @@ extracted parasitics of signoff-2.
        drop along it.
      - medium
      - ``power.sources`` at the chip's bump pitch, 50 um for each rail.
-     - Sign-off's ir check with those sources (run signoff-2): VDD passes,
-       VSS drops 2.29% at ``u_code_limits`` against 2%, which is open
+     - Sign-off's ir check with those sources: VSS dropped 2.29% at
+       ``u_code_limits`` in run signoff-2; with the M6 and M7 straps of run
+       pdn-1 both rails pass in run signoff-3, VSS 1.95% and VDD 1.86%
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a
@@ -125,8 +127,8 @@ extracted parasitics of signoff-2.
        floorplan-stage figure of the frozen netlist; the as-placed figure is
        reported beside it. Room for hold buffers is kept near the SRAM pin
        channels.
-     - Run signoff-2 on the final layout: 48.06% at the floorplan stage,
-       49.60% as placed and 73,222 cells, which stays open against 50,000
+     - Run signoff-3 on the final layout: 48.03% at the floorplan stage,
+       49.75% as placed and 74,112 cells, which stays open against 50,000
    * - DR-11
      - The literal loop's 915 ps stage budget ignored clock derates and
        local skew, which take it to about 780 ps.
@@ -134,9 +136,12 @@ extracted parasitics of signoff-2.
      - The loop stages are designed to 780 ps. The tree as built does not
        put the loop on one leaf branch: the loop SRAMs hang on the symbol
        decoder's branch and the loop registers sit in two units' branches,
-       and balancing holds every sink within 35 to 55 ps instead (runs
-       cts-balance, signoff-1).
+       and balancing holds every sink within 35 to 55 ps instead on
+       estimated wires (runs cts-balance, signoff-1); after extraction the
+       spread was 100.2 ps in signoff-3, and balancing on the global route
+       is built from commit 29b9902 on (run clock-2).
      - Timing of the loop's four stages at SS as placed (run place-5) and
-       after extraction (``make report_final`` on signoff-2). Stage 1, from
-       the literal symbol SRAM to the context-map address, misses by
-       10.8 ps after extraction and is left to the routed-database ECO
+       after extraction (``make report_final`` on signoff-2 and signoff-3).
+       Stage 1, from the literal symbol SRAM to the context-map address,
+       missed by 10.8 ps in signoff-2 and passes by 50.2 ps in signoff-3,
+       built with the 40 ps setup margin

@@ -237,6 +237,15 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - 73,222
      - not counted
+   * - `signoff-3 <signoff-3.rst>`_
+     - Clean build to GDS and the whole sign-off run, recorded
+     - +50.2 (extracted)
+     - 0 (extracted)
+     - -17.4 at FF (extracted, 40 endpoints)
+     - 0
+     - 0 after 17 iterations; no marker outside the stock list
+     - 74,112
+     - 9,736
    * - `clock-1 <clock-1.rst>`_
      - signoff-2's placement: leaf splitting, balancing in full on a global route; stopped in the routing stage's repair (EST-0104)
      - not read

@@ -1,0 +1,27 @@
+name,figure,value
+bdec,bench_bytes_per_cycle,0.6098
+bdec,bench_cases,24
+bdec,bench_copy_bytes,8
+bdec,bench_cycles,32799
+bdec,bench_dict_pct,22.74
+bdec,bench_idle_end_ns,46143.1
+bdec,bench_idle_start_ns,41143.1
+bdec,bench_literal_pct,10
+bdec,bench_most_outstanding_bursts,2
+bdec,bench_output_bytes,20000
+bdec,bench_reset_outstanding_bursts,2
+bdec,bench_split_bursts,29
+bdec,bench_work_end_ns,41056.9
+bdec,bench_work_start_ns,58.125
+bdec,cell_area_um2,9735.74
+bdec,core_area_um2,57404.8
+bdec,die_area_um2,59559.7
+bdec,excepted_endpoints,0
+bdec,exceptions,2
+bdec,hold_slack_ns,-0.017376
+bdec,period_ns,1.25
+bdec,power_mw,82.6693
+bdec,setup_slack_ns,0.050201
+bdec,synth_cells,70342
+bdec,timed_endpoints,37890
+bdec,wire_length_um,740422
