@@ -264,3 +264,12 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - not counted
      - not counted
+   * - `rtl-1 <rtl-1.rst>`_
+     - Sign-off's rtl check on signoff-3 with the moved registers listed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 74,112
+     - not counted

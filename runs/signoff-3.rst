@@ -113,6 +113,8 @@ From ``summary.txt``::
     FAIL skew clk+lite_clk slow 100.2 ps over 8343 sinks, at most 80 ps
     FAIL skew clk+lite_clk typical 93.4 ps over 8343 sinks, at most 80 ps
     FAIL skew clk+lite_clk fast 87.0 ps over 8343 sinks, at most 80 ps
+    PASS idle_power idle 0.831 mW is 4.2% of workload 19.967 mW (standard cells, typical), at most 15%
+    THROUGHPUT PASS      20000 bytes in 32799 cycles, 0.6098 bytes a cycle, literals 10.00%
 
 The skew at SS is 100.2 ps after extraction against 96.3 ps on the global
 route's parasitics of the same build, which bears out run skew-grt-1. The
