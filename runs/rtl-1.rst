@@ -55,3 +55,13 @@ it. So the entry is not complete: the source of the unnamed
 ``u_header_loader`` registers is not yet traced, and the table outputs still
 count as unpartnered although their index registers are listed. The entry is
 not committed; ``rtl`` stays open.
+
+A second try added the netlist's own names of the table outputs to the
+entry; the check refused it before comparing anything: ``[[retimed]]
+registers: 'u_symbol_decoder.count_code*' matches no register of the RTL``.
+The entry names RTL registers only, and each of the fifteen patterns above
+matched one. What is left is to keep synthesis from making registers that
+the RTL does not have: keep the case tables out of ROM inference, so that
+the index registers keep their names, and then trace the unnamed
+``u_header_loader`` registers. That is an RTL attribute change and needs a
+rebuild.
