@@ -64,3 +64,19 @@ extracted.
 
 Not run: detailed routing and extraction of this tree. Decided: leaf
 splitting and routed balancing at the 95th percentile go into the flow.
+
+Whole build
+-----------
+
+The clean build of commit 29b9902 (``make signoff`` into
+``build/release/r6``, started 19:09 UTC at 12 threads; run signoff-4 once
+it ends) reproduced the tree stage and the balancing step to the figure.
+Its routing stage then routed globally from scratch and repaired (166 slew
+buffers, 1,013 hold buffers). On that stage's own route
+(``5_1_grt.odb``, ``TARGET_GLOBAL_ROUTE=1``) the skew at SS is 63.7 ps, not
+27.1 ps, and the worst clock-pin slew at TT is 44.8 ps. The copy engine's
+pins alone spread from 596.6 to 652.3 ps. So the clock nets' global routes
+change between two routes of the same placement by enough to undo half of
+the balancing, and balancing needs to run on the route that detailed routing
+follows: after the routing stage's repair, on its own route, delays only,
+with hold repaired again after it.
