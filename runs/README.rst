@@ -273,3 +273,12 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - 74,112
      - not counted
+   * - `clock-3 <clock-3.rst>`_
+     - Build of 29b9902 from its tree stage: balancing again after the routing stage's repair; stopped in hold repair (EST-0104)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not routed
+     - not counted
+     - not counted
