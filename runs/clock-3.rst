@@ -18,11 +18,12 @@ means.
 
 The hold repair after it stopped on EST-0104, inconsistent parasitics state,
 as the routing stage's repair did in run clock-1. In both runs the
-constraints had been read again after the global route's parasitics were
-estimated and before a repair; in the tree stage, where they are read again
-before a repair on placement estimates, it has never stopped. That is the
-likely trigger, not yet confirmed. The hook is not in the flow.
+constraints had been read again in a session that had already estimated
+global-route parasitics; in clock-1 the stage estimated once more after that
+and still stopped. In the tree stage, where the constraints are read again
+before a repair on placement estimates, it has never stopped. The cause is
+not found. The hook is not in the flow.
 
-Decided: the next try reads the constraints again before the routing
-stage's own estimate, or not at all, and estimates after the incremental
-route, as the stage's own repair does.
+Decided: the next try leaves the constraints as the tree stage wrote them
+(the pads move the mean arrival by a few ps) and repairs hold the way the
+stage's own repair does: estimate, repair, then the incremental route.
