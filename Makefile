@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stamp holds the checksum of the stage's files and of the stage before,
 # and is rewritten only when that checksum changes.
 
-SYNTH_FILES := $(RTL) flow/config.mk flow/constraints/bdec.sdc
+SYNTH_FILES := $(RTL) flow/config.mk flow/constraints/bdec.sdc flow/scripts/synth_canonicalize.tcl
 FLOORPLAN_FILES := flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_FILES := flow/config.mk flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl

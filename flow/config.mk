@@ -36,6 +36,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_CANONICALIZE_TCL = $(BDEC_FLOW)/scripts/synth_canonicalize.tcl
 
 # The transform table (128 x 118 bits) is a constant ROM, which maps to gates.
 export SYNTH_MEMORY_MAX_BITS = 16384

@@ -282,3 +282,12 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - not counted
      - not counted
+   * - `rtl-2 <rtl-2.rst>`_
+     - Synthesis and floorplan of e48a77b with no register merged into a table; sign-off's rtl check on that netlist passes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 8,265 flip-flops
+     - not counted
