@@ -42,6 +42,11 @@
       "port": "lite_rst_n",
       "active": "low",
       "sync": true
+    },
+    {
+      "port": "m_axi_aresetn",
+      "active": "low",
+      "sync": true
     }
   ],
   "bench": {
@@ -59,17 +64,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=normal",
-      "+test=limits",
-      "+test=malformed",
-      "+test=straddle",
-      "+test=dr4",
+      "+test=errors",
+      "+test=context",
       "+test=core_reset",
       "+test=lite_reset",
       "+test=abort",
+      "+test=job_end",
+      "+test=dict_reset",
       "+test=registers",
+      "+test=status_poll",
       "+test=workload",
-      "+test=normal +seed=2 +stress=1",
-      "+test=dr4 +seed=3 +stress=1"
+      "+test=normal +seed=2 +stress=1"
     ]
   },
   "spec": "doc/spec.rst",

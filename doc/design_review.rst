@@ -57,8 +57,9 @@ of signoff-3 (``make report_final``).
        old beats. After a core reset the shared memory still returns them.
      - high
      - An owed-beat counter on the free-running clock, kept through a core
-       reset and cleared only when both resets are low; done or error is
-       reported only at zero; late beats are taken and dropped.
+       reset and cleared only by the shared memory's reset,
+       ``m_axi_aresetn`` (SR-3); done or error is reported only at zero; late
+       beats are taken and dropped.
      - ``test=abort`` (abort and error with four bursts out),
        ``test=core_reset`` (reset with bursts out), each followed by a
        checked job
@@ -72,7 +73,7 @@ of signoff-3 (``make report_final``).
      - A valid flag for each of the last two bytes; a literal waits only when
        its context mode needs a pending byte; the copy engine's report fills
        only positions still pending, also after uncompressed meta-blocks.
-     - ``test=dr4``
+     - ``test=normal`` (``dr4.hex``)
    * - DR-5
      - A simple code with NSYM = 1 has a symbol of length 0 and reads no bits
        (RFC 7932, section 3.4). A limits row with lengths 1 to 15 only makes
@@ -145,3 +146,67 @@ of signoff-3 (``make report_final``).
        Stage 1, from the literal symbol SRAM to the context-map address,
        missed by 10.8 ps in signoff-2 and passes by 50.2 ps in signoff-3,
        built with the 40 ps setup margin
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below.
+Each was run as a directed bench run on the design as it stood. Three
+failed and were fixed in the RTL. SR-1 and SR-5 passed, and the design was
+left as it was; the specification now states the rule that each relied on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case
+     - Outcome
+     - Fix or rule
+     - Covered by
+   * - SR-1
+     - A copy ending in 'xy' is still being written when the next command's
+       copy, ending in 'pq', marks both context bytes pending; the older
+       report then fills them. Or a one-tree literal shifts a pending byte,
+       which must take the report's last byte, not its second-last.
+     - held for the plan; passed on the design
+     - A report fills only while exactly one mark is open, and a shifted
+       position takes the report's last byte. The specification now states
+       that every literal's context is the two bytes before it.
+     - ``test=context`` (both cases as history copies and dictionary words,
+       five settings of back-pressure and dictionary latency), seen to fail
+       on both faults put in a scratch copy of the RTL
+   * - SR-2
+     - After an error, the rest of the stream waits upstream with
+       ``s_axis_tready`` low between jobs, so the next job parses it, and an
+       output packet cut by the error has no TLAST.
+     - failed: the next job read the old stream and ended with WINDOW
+     - After an error or ABORT the engine discards input through TLAST and
+       closes the output with one TKEEP-zero TLAST beat before STATUS
+       changes.
+     - ``test=job_end``, ``test=errors``, ``test=abort``, and the TLAST and
+       STATUS rules checked in every run
+   * - SR-3
+     - Both engine resets together cleared the owed-beat count while the
+       shared memory, not reset with the engine, still owed beats; the next
+       word took them as its data.
+     - failed: wrong bytes, then a hang
+     - A new input, ``m_axi_aresetn``, driven by the memory's reset, is the
+       only reset of the count and of ``m_axi_arvalid``.
+     - ``test=dict_reset``
+   * - SR-4
+     - A core reset withdrew ``m_axi_arvalid`` before ``m_axi_arready``,
+       which AXI4 forbids; a slave that commits on ARVALID returned beats
+       that were never counted.
+     - failed: the next job took the uncounted beats as its word
+     - The request is held with its address and length through a core reset
+       until ``m_axi_arready``, and its beats are counted and dropped.
+     - ``test=dict_reset``, the bench's AR protocol check with no
+       core-reset exception
+   * - SR-5
+     - A STATUS read spanning two core cycles clears a DONE event that was
+       set between its capture and its end.
+     - did not hold: no read clears anything here, and IRQ_STATUS is RW1C
+     - The specification now states that no read has a side effect.
+     - ``test=status_poll`` (32 DONE offsets), seen to fail on two scratch
+       read-to-clear faults

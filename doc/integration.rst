@@ -20,14 +20,16 @@ Clocks
 Resets
 ------
 
-* ``core_rst_n`` and ``lite_rst_n`` are synchronous, active low, and must
-  each be held for at least two cycles of their own clock.
-* The two resets may be applied alone or together. Only both together clear
-  the count of dictionary beats owed, so a core reset alone is safe while the
-  shared dictionary memory still has reads in flight.
-* An ``m_axi_arvalid`` that is not yet accepted is withdrawn by a core reset.
-  The dictionary interconnect must tolerate that (it is outside the AXI4 rule
-  that ARVALID stays high until ARREADY).
+* ``core_rst_n``, ``lite_rst_n`` and ``m_axi_aresetn`` are synchronous,
+  active low, and must each be held for at least two cycles of their own
+  clock.
+* ``m_axi_aresetn`` must be driven by the reset of the shared dictionary
+  memory, because it alone clears the count of dictionary beats owed and the
+  AR request register. The engine's two resets may then be applied alone or
+  together at any time, also while the memory still has reads in flight.
+* A core reset never withdraws an ``m_axi_arvalid`` that is not yet
+  accepted, as AXI4 requires, and the block takes and drops the beats of
+  that burst after the reset.
 
 Dictionary
 ----------
@@ -45,9 +47,10 @@ Streams
 
 * Every job's compressed stream ends with ``s_axis_tlast``. The block takes
   and discards beats after the last meta-block up to that beat.
-* After an error or an abort the block stops taking input and sending output
-  at once and sends no ``m_axis_tlast``. Software must flush both streams
-  before the next START.
+* After an error or an abort the block still takes and discards input up to
+  ``s_axis_tlast`` and closes its output with one beat that has ``tkeep``
+  zero and ``m_axis_tlast`` set. Every job's output is thus one packet, and
+  the next stream may follow at once with no flush.
 
 Power and IR drop
 -----------------

@@ -62,15 +62,22 @@ to ``lite_clk`` (``clk`` gated by ``lite_clk_en``, see Clocks).
    * - ``m_axis_tkeep``
      - out
      - 16
-     - All ones except on the last beat, where bytes are contiguous from byte 0
+     - All ones except on the last beat, where bytes are contiguous from byte 0.
+       All zero on the closing beat of a job that stops early
    * - ``m_axis_tlast``
      - out
      - 1
-     - Last beat of the decoded stream
+     - Last beat of the job's output, one per job
    * - ``m_axis_tvalid`` / ``m_axis_tready``
      - out / in
      - 1
      - Handshake
+   * - ``m_axi_aresetn``
+     - in
+     - 1
+     - Reset of the dictionary port's AXI state, synchronous, active low, at
+       least two ``clk`` cycles. Driven by the reset of the shared dictionary
+       memory
    * - ``m_axi_araddr``
      - out
      - 32
@@ -214,7 +221,7 @@ byte strobe.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 DONE, bit 1 ERROR. Set when a job ends, cleared by writing 1
+     - bit 0 DONE, bit 1 ERROR. Set when a job ends, cleared only by writing 1
    * - 0x010
      - DICT_BASE
      - RW
@@ -229,7 +236,8 @@ byte strobe.
      - IN_COUNT
      - R
      - 0
-     - Compressed bytes taken from ``s_axis`` by the current or last job
+     - Compressed bytes taken from ``s_axis`` by the current or last job,
+       discarded bytes included
    * - 0x01C
      - ID
      - R
@@ -239,9 +247,13 @@ byte strobe.
 STATUS, IRQ_STATUS, OUT_COUNT and IN_COUNT live in the core domain and are
 cleared by a core reset. During a core reset STATUS reads CORE_RESET alone.
 The outcome of the last job (DONE, ERROR or ABORTED with its code) stays in
-STATUS beside BUSY while the next job runs, until that job replaces it. IRQ_ENABLE and DICT_BASE live in the AXI4-Lite domain
-and are cleared by an AXI4-Lite reset. CTRL writes reach the core domain as a
-single event each.
+STATUS beside BUSY while the next job runs, until that job replaces it.
+IRQ_ENABLE and DICT_BASE live in the AXI4-Lite domain and are cleared by an
+AXI4-Lite reset. CTRL writes reach the core domain as a single event each.
+
+No read has a side effect. An IRQ_STATUS bit stays set from the cycle that
+sets it until a write of 1 to it, however STATUS and IRQ_STATUS are read
+around that cycle, so every event is returned by the reads that follow it.
 
 Error codes
 -----------
@@ -300,10 +312,35 @@ Job flow
    been taken and no dictionary beat is owed, STATUS shows DONE and
    IRQ_STATUS.DONE is set.
 
-On an error the engine stops taking input and sending output at once; no
-further output beats (and no ``tlast``) follow. Once no dictionary beat is
-owed, STATUS shows ERROR with its code and IRQ_STATUS.ERROR is set. Software
-falls back and flushes both streams before the next job.
+Each literal's context is formed from exactly the two bytes that precede it
+in the output, as RFC 7932 section 7.1 requires. This holds whatever the
+timing of copies, dictionary fetches, back-pressure and block switches, so
+the output never depends on timing.
+
+Errors and ABORT
+----------------
+
+An error or an ABORT stops decoding at once. The job then ends in the same
+way as a finished one, so that every job's input is taken up to its ``tlast``
+beat and every job's output ends with exactly one ``tlast`` beat:
+
+* The engine takes and discards input beats up to and including the
+  ``tlast`` beat, unless that beat has already been taken.
+* An output beat that is on offer stays on offer until it is taken, as
+  AXI4-Stream requires. The output is then closed by exactly one beat with
+  ``tkeep`` all zero and ``tlast`` set. If the decoded stream's own ``tlast``
+  beat has already been sent or is on offer, no closing beat follows it.
+* The output beats before the closing beat have ``tkeep`` all ones and are a
+  prefix of the partial output that the reference model gives for the
+  stream. Bytes of an unfinished last beat are dropped.
+* Once the input ``tlast`` beat and the closing beat have been taken and no
+  dictionary beat is owed, STATUS shows ERROR with its code and
+  IRQ_STATUS.ERROR is set in the same cycle. After an ABORT, STATUS shows
+  ABORTED and no interrupt bit is set. Until then STATUS shows BUSY.
+
+If the source never sends ``tlast`` or the sink never takes the closing
+beat, the job stays BUSY, and a core reset ends it. Software needs no flush
+between jobs, and the next stream may follow the ``tlast`` beat at once.
 
 Concurrent requests
 -------------------
@@ -313,7 +350,8 @@ Concurrent requests
 
    * - Case
      - Outcome
-   * - START while BUSY
+   * - START while BUSY, also while a stopped job waits for its ``tlast``
+       beats
      - SLVERR, no effect on the running job
    * - START or ABORT while the core is in reset (STATUS.CORE_RESET)
      - SLVERR, no effect. A START in the first AXI4-Lite cycle after the reset
@@ -321,14 +359,19 @@ Concurrent requests
    * - ABORT while idle
      - OKAY, no effect
    * - ABORT during a job
-     - OKAY. Input and output stop at once; STATUS shows ABORTED (not DONE)
-       once no dictionary beat is owed. No interrupt bit is set
+     - OKAY. The job ends as in Errors and ABORT and STATUS shows ABORTED,
+       not DONE, even when the output was complete. No interrupt bit is set
+   * - ABORT after an error, while the job waits for its ``tlast`` beats
+     - OKAY, no effect. STATUS shows ERROR
    * - START and ABORT in one write
      - ABORT wins; the write is treated as ABORT alone
    * - Write and read of one register in the same cycle
      - The order is free: the read returns either the old or the new value
    * - IRQ_STATUS cleared in the cycle its bit is set
      - The set wins; the bit stays 1
+   * - STATUS or IRQ_STATUS read in the cycle that ends a job
+     - The read returns the old or the new value. Either way the IRQ_STATUS
+       bit stays 1 until it is cleared by a write
    * - A job ends while DONE or ERROR of the last job is still set
      - STATUS is replaced by the new outcome; IRQ_STATUS bits accumulate
    * - Output back-pressure (``m_axis_tready`` low) during a copy
@@ -339,9 +382,12 @@ Concurrent requests
      - Bytes repeat with the distance's period, as RFC 7932 defines
    * - Dictionary word straddling a 4 KB boundary
      - Two bursts, split at the boundary, issued in order
-   * - ``m_axi_rvalid`` for a beat owed to an aborted job or one from before a
-       core reset
+   * - ``m_axi_rvalid`` for a beat owed to a stopped job or one from before a
+       core reset, an AXI4-Lite reset or both
      - Taken (``rready`` high) and dropped, before the next request is issued
+   * - Core reset while ``m_axi_arvalid`` waits for ``m_axi_arready``
+     - The request is held with its address and length until
+       ``m_axi_arready``. Its beats are owed, and are taken and dropped
 
 Scan
 ----
@@ -355,25 +401,54 @@ have an inverting output.
 Resets
 ------
 
-``core_rst_n`` alone aborts the job, empties every queue and clears the core
-status (STATUS, IRQ_STATUS, OUT_COUNT, IN_COUNT). From the first ``clk`` edge
-that samples it low until it is sampled high, ``s_axis_tready``,
-``m_axis_tvalid``, ``m_axi_arvalid``, ``m_axi_rready`` and ``irq`` are low. A
-beat handshaken at the edge that first samples the reset belongs to the aborted
-job and is dropped. STATUS.CORE_RESET reads 1 during the reset. The count of
-dictionary beats owed survives a core reset, because the shared memory is not
-reset with the engine: after the reset the port takes and drops those beats
-before issuing its next request. The count clears only when both resets are low
-in the same cycle. An ``m_axi_arvalid`` that had not been accepted when the
-reset came is withdrawn.
+Each reset is synchronous and acts from the first edge of its clock that
+samples it low until it is sampled high. The outputs listed are low in that
+time.
 
-``lite_rst_n`` alone returns IRQ_ENABLE and DICT_BASE to 0 and ends any
-AXI4-Lite transaction in progress. While it is low, ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid``
-are low. A running job is not affected, because its settings were copied at
-START. ``irq`` follows IRQ_ENABLE and so falls.
+.. list-table::
+   :header-rows: 1
 
-An access in the first cycle after either reset ends is served normally.
+   * - Reset
+     - Clears
+     - Outputs held low
+   * - ``core_rst_n``
+     - The job, every queue, STATUS, IRQ_STATUS, OUT_COUNT and IN_COUNT
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axi_rready``, ``irq``
+   * - ``lite_rst_n``
+     - IRQ_ENABLE, DICT_BASE and any AXI4-Lite transaction in progress
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+   * - ``m_axi_aresetn``
+     - The count of owed dictionary beats and ``m_axi_arvalid``
+     - ``m_axi_arvalid``, ``m_axi_rready``
+
+``core_rst_n`` aborts the job. A beat handshaken at the edge that first
+samples the reset belongs to the aborted job and is dropped, and an output
+packet cut by the reset gets no closing beat. STATUS.CORE_RESET reads 1
+during the reset.
+
+``lite_rst_n`` alone does not affect a running job, because its settings
+were copied at START. ``irq`` follows IRQ_ENABLE and so falls.
+
+``m_axi_aresetn`` is the only reset of the dictionary port's AXI state,
+because the shared memory is reset with it and not with the engine.
+``core_rst_n`` and ``lite_rst_n``, alone or together, never clear the owed
+count and never withdraw a request:
+
+* An ``m_axi_arvalid`` that is high when the core reset comes stays high,
+  with the same address and length, until ``m_axi_arready``. Its beats are
+  added to the owed count.
+* No new request is issued while ``core_rst_n`` is low.
+* ``m_axi_rready`` stays low during the core reset. After it the port takes
+  and drops every owed beat before it serves a new word, so a job started in
+  the first cycle after the reset waits for them.
+
+While ``m_axi_aresetn`` is low the owed count is zero, so the beats of the
+memory's forgotten bursts are never expected. A job that was waiting for a
+dictionary word when the memory was reset keeps waiting, and ABORT or a core
+reset ends it.
+
+An access in the first cycle after any reset ends is served normally.
 
 Throughput
 ----------

@@ -148,6 +148,13 @@ neither). Where a dictionary transform's suffix is two bytes or longer, the
 command decoder supplies both bytes at once, and the last one for a one-byte
 suffix.
 
+Every literal's context must use exactly the two bytes that precede it in the
+output (RFC 7932, section 7.1), whatever the timing of copies and reports. A
+report therefore fills a pending byte only with the byte of its own copy. The
+report of a long copy that arrives after a later copy has marked both bytes
+pending fills neither, and a pending byte that a one-tree literal has moved
+into ``p2`` takes the report's last byte, not its second-last.
+
 Copy path
 ---------
 
@@ -168,7 +175,10 @@ crosses a 4 KB boundary, as AXI4 requires. With a 4 KB-aligned base, 21 words
 straddle such a boundary (for example the 5-byte word 819 at offset 8191). The
 command decoder issues the request as soon as the distance is decoded. The
 dictionary port counts the beats it is owed and drops those that arrive after
-an error, an abort or a core reset.
+an error, an abort or a core reset. The count and the AR request register are
+reset only by ``m_axi_aresetn``, the reset of the shared memory, which is not
+reset with the engine. A request on offer at a core reset is held until the
+memory accepts it, and its beats are counted and dropped.
 
 The dictionary's data path has 1250 - 685 - 40 = 525 ps from the north pins to
 the first register, so the ``m_axi_r`` registers are placed at those pins.
@@ -232,8 +242,10 @@ After the tree:
 Skew is measured by ``scripts/targets/skew.tcl``, one corner a session, over
 every flop and SRAM clock pin of both clocks.
 
-Both resets are synchronous and active low, and each lasts at least two cycles
-of its clock. Their effect at the ports is given in the Interface document.
+The three resets (``core_rst_n``, ``lite_rst_n`` and the dictionary port's
+``m_axi_aresetn``) are synchronous and active low, and each lasts at least two
+cycles of its clock. Their effect at the ports is given in the Interface
+document.
 
 In ``shift`` mode every register shifts on ``clk`` at 10 ns through 16 chains
 whose lengths differ by at most one. Every clock gate's test enable is
@@ -258,7 +270,7 @@ Port budgets
      - West
      - ``lite_clk``
      - 1.0 ns
-   * - ``m_axi_ar*``
+   * - ``m_axi_ar*``, ``m_axi_aresetn``
      - North
      - ``clk``
      - 625 ps

@@ -43,7 +43,11 @@ gated clock:
      - ``u_regs``
 
 ``bdec_control`` runs on ``clk``. Every gate is a ``bdec_clock_gate`` with its
-test enable on ``scan_en``.
+test enable on ``scan_en``. The gates of the header loader, symbol decoder and
+command decoder are open while a job runs (``unit_gate_enable``). The gates of
+the bit unpacker and the copy engine (``bu_ce_gate_enable``) also stay open
+while a stopped job drains, and the dictionary port's gate stays open while a
+beat is owed.
 
 Every unit has these common inputs:
 
@@ -62,17 +66,42 @@ document). Job control stops the job on the first one.
 
 Port masking: the top drives ``s_axis_tready`` (from the bit unpacker) and
 ``m_axis_tvalid`` (from the copy engine) as the unit's registered value AND
-``port_enable`` from job control, which is high only while a job runs and the
+``port_enable`` from job control, high only while a job runs or drains and the
 core is out of reset. ``m_axi_arvalid`` and ``m_axi_rready`` come straight
 from flops in the dictionary port, because their port budget assumes a
-register output. ``m_axi_arvalid`` is cleared at the first edge that samples
-``core_rst_n`` low, and otherwise stays high after an abort or error until the
-burst is taken, as AXI4 requires. ``m_axi_rready`` is on the free-running clock
-and is high exactly while a beat is owed.
+register output. Once raised, ``m_axi_arvalid`` stays high until the burst is
+taken, as AXI4 requires, through an abort, an error or a core reset. Only
+``m_axi_aresetn`` clears it. ``m_axi_rready`` is on the free-running clock and
+is high exactly while a beat is owed, except during a core reset.
 
 When several units report an error in one cycle, job control keeps the first
 in this order: bit unpacker, header loader, symbol decoder, command decoder,
 dictionary port. An error wins over an abort, and an abort over done.
+
+Stopping a job
+^^^^^^^^^^^^^^
+
+On an error or ABORT, job control pulses ``job_stop`` and enters its drain.
+The decoders' clocks stop at once, so no further symbol is decoded. The two
+stream ends run on until each has closed its side of the job:
+
+* The bit unpacker discards the rest of the stream up to and including the
+  ``tlast`` beat, as after ``stream_end``, and then raises ``bu_done``.
+  A ``tlast`` beat taken before the stop is not waited for again.
+* The copy engine issues no further chunk. Once the chunks in flight have
+  reached the output packer, the packer marks the end of the output with an
+  empty last beat. The line buffer then sends the finished lines it holds and
+  one beat with ``tkeep`` all zero and ``tlast`` set, and raises ``ce_done``
+  when that beat is taken. The bytes of the unfinished line are dropped. If the
+  END command had already reached the packer, the output ends on its own
+  ``tlast`` beat and no closing beat follows.
+* The dictionary port drops every owed beat of the job.
+
+Job control posts ERROR or ABORTED, and sets IRQ_STATUS.ERROR for an error,
+in the cycle in which ``bu_done``, ``ce_done`` and ``beats_owed_zero`` are all
+high. Errors and ABORT events that arrive during the drain are ignored. A
+drain whose source never sends ``tlast``, or whose sink never takes the last
+beat, ends only with a core reset.
 
 Bit unpacker (``bdec_bit_unpacker``)
 ------------------------------------
@@ -120,9 +149,14 @@ Bit unpacker (``bdec_bit_unpacker``)
      - in
      - Pulse: the last meta-block has ended. Discard the rest of the stream
        up to and including the ``tlast`` beat
+   * - ``job_stop``
+     - in
+     - Pulse on an error or abort. Discard the rest of the stream as for
+       ``stream_end``
    * - ``bu_done``
      - out
-     - The ``tlast`` beat has been taken and the stream is finished
+     - The ``tlast`` beat has been taken and the stream is finished or
+       stopped
    * - ``in_count[31:0]``
      - out
      - Bytes taken from ``s_axis`` in this job
@@ -442,14 +476,30 @@ comes only while the decoder is idle; it then spends two cycles reading the
 type-0 context-map rows. ``ctx_mark`` never comes while a literal request is
 served, because the command decoder marks only after ``lit_req_done``.
 
-The pending rule: the symbol decoder keeps the last two output bytes ``p1``
-(last) and ``p2`` with a valid flag each. ``ctx_mark`` marks both pending and
-records which report byte each position waits for. A decoded literal shifts
-``p1`` into ``p2``, together with its pending state. A report that answers the
-latest outstanding mark fills only the positions still pending; earlier
-reports are counted and otherwise ignored. A literal waits only when its
-context needs a pending byte: modes UTF8 and signed need both, LSB6 and MSB6
-need ``p1``, and a one-tree type needs neither.
+The pending rule: every literal's context is formed from the two output
+bytes that precede it (RFC 7932, section 7.1), whatever the timing of copies
+and reports. The symbol decoder keeps the last two output bytes ``p1`` (last)
+and ``p2`` with a pending flag each.
+
+* ``ctx_mark`` makes both pending, except the bytes that the transform's
+  suffix gives. A pending ``p1`` waits for the report's ``p1`` and a pending
+  ``p2`` for the report's ``p2``.
+* A decoded literal shifts ``p1`` into ``p2`` with its pending flag. The
+  shifted position then waits for the report's ``p1``, because it now holds
+  the command's last byte.
+* The copy engine answers every mark with one report, in command order, and
+  ``marks_open`` counts the marks not yet answered. A report fills the
+  positions still pending only while one mark is open and no mark comes in
+  the same cycle, because only then does it answer the latest mark. Any
+  other report answers an older command and is ignored, since a later mark
+  has replaced both positions.
+* At most 14 marks are open (8 command queue entries, the copy engine's held
+  and active commands, its three stages and the report register), so the
+  4-bit count never wraps.
+
+A literal waits only when its context needs a pending byte: modes UTF8 and
+signed need both, LSB6 and MSB6 need ``p1``, and a one-tree type needs
+neither.
 
 Command decoder (``bdec_command_decoder``)
 ------------------------------------------
@@ -529,6 +579,31 @@ every beat of every outstanding burst (12 at most) has room and ``rready``
 never has to fall. Each beat is rotated by the word's offset into its slot as
 it arrives, and the word is handed on whole.
 
+The port's AXI state belongs to the shared dictionary memory, which is not
+reset with the engine. It consists of the owed-beat count and
+``m_axi_arvalid``, and only ``m_axi_aresetn`` resets it. The address and
+length registers have no reset, because they are read only while
+``m_axi_arvalid`` is high:
+
+* While ``m_axi_aresetn`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are
+  low, the owed count is zero and no burst is issued. ``u_dp_clock_gate`` is
+  open during that reset, so ``m_axi_arvalid`` is cleared even when the
+  unit is otherwise idle.
+* A core reset, alone or with the AXI4-Lite reset, clears the job state but
+  not the AXI state. A burst offered when it comes stays on ``m_axi_ar*`` with
+  its address and length until ``m_axi_arready``, and its beats join the owed
+  count. ``m_axi_rready`` is low during the core reset. After it, the port
+  takes and drops every owed beat before it issues a burst for the next word.
+* No burst is issued while ``core_rst_n`` is low. Both reset pins act on the
+  issue directly, because ``rst_n`` reaches the unit one edge late.
+* A reset of the shared memory during a job loses the words that were owed to
+  it. The job then waits for them until an ABORT or a core reset ends it, and
+  the next job finds nothing owed. A job that was owed no word carries on.
+
+The gate enable from job control includes a term for owed beats and a held
+burst, so the unit stays clocked through a core reset and until the last
+owed beat has been taken after it.
+
 .. list-table::
    :header-rows: 1
 
@@ -540,8 +615,12 @@ it arrives, and the word is handed on whole.
      - Ungated ``clk`` for the owed-beat counter and ``m_axi_rready``
    * - ``core_rst_n``
      - in
-     - The reset port itself, so that ``m_axi_arvalid`` falls at the first
-       reset edge
+     - The reset port itself, which holds ``m_axi_rready`` low and stops new
+       bursts from the first reset edge
+   * - ``m_axi_aresetn``
+     - in
+     - Reset of the shared memory, taken from the pin. It clears the owed
+       count and the request register
    * - ``dict_base[31:4]``
      - in
      - Copied by job control at START
@@ -558,9 +637,6 @@ it arrives, and the word is handed on whole.
    * - ``job_stop``
      - in
      - Pulse on abort or error: drop every queued and later beat of this job
-   * - ``both_resets``
-     - in
-     - Core and AXI4-Lite resets low together: clear the owed count
    * - ``beats_owed_zero``
      - out
      - No beat is owed
@@ -581,7 +657,9 @@ its output is 296 bits wide. ``bdec_transform_info`` is the constant table of
 the 121 transforms that both the transform unit and the command decoder use
 (lengths, omissions, uppercase kind, the suffix's last two bytes). Output line L is
 history bank L mod 4, row (L div 4) mod 256. It signals ``ce_done`` once the
-``tlast`` beat has been taken, and drives ``out_count[31:0]``.
+``tlast`` beat has been taken, and drives ``out_count[31:0]``. After
+``job_stop`` it issues nothing more, and its output packer (``close`` input)
+ends the output as described under Stopping a job.
 
 Registers and job control
 -------------------------
@@ -589,4 +667,6 @@ Registers and job control
 ``bdec_regs`` (on ``lite_clk``) implements the register map. ``bdec_control``
 (on ``clk``) turns CTRL writes into single events by edge detection, holds
 STATUS and IRQ_STATUS, drives ``irq``, the gate enables, ``job_start``,
-``job_stop`` and ``port_enable``, and copies DICT_BASE at START.
+``job_stop`` and ``port_enable``, and copies DICT_BASE at START. A job that
+finishes posts DONE directly. A stopped job is held BUSY in the drain until both
+stream ends and the dictionary port are done with it.

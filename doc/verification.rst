@@ -173,8 +173,9 @@ generator. Fields are little-endian.
      - M
      - Expected output bytes, then zero padding to a multiple of 16
 
-The bench checks that every output byte sent before an error matches the
-first bytes of the expected output. Only ``cut_in_compressed`` sets the
+The bench checks that every output beat sent before an error is a full beat
+of the first bytes of the expected output, and that exactly one closing beat
+with ``tkeep`` zero and ``tlast`` follows. Only ``cut_in_compressed`` sets the
 flag, because its stream ends inside compressed data, where a decoder may
 find a FORMAT fault in the bits it has already buffered before it notices
 the end of the input.
@@ -209,6 +210,15 @@ Case groups
      - 12
      - 425
      - The literal after a copy with a block switch between (DR-4)
+   * - ``context.hex``
+     - 4
+     - 2,482
+     - Literal context bytes when the report of a copy comes late
+   * - ``ending.hex``
+     - 3
+     - 113
+     - Errors with many input beats behind them, and one found after the
+       last input beat
    * - ``traffic.hex``
      - 5
      - 10,098
@@ -302,6 +312,33 @@ which spans three 16-byte beats and is split at 118,784 into a burst of one
 beat and one of two, with identity and uppercase-all, copies it back from
 history, and fetches every fourth straddling word with uppercase-first.
 
+Late reports: in each stream a wrong context byte picks another literal
+tree, and every tree of the probe type is a one-symbol code, so a wrong
+byte changes the output. The generator fails if the right and the wrong
+context give the same tree.
+
+* ``context_late_report_copy`` follows an uncompressed block with a
+  320-byte history copy ending in ``9.``, then an insert-free 4-byte copy
+  ending in ``r``, space, then three literals in UTF8 mode. A report of the
+  long copy that fills the bytes marked by the short one gives the context of
+  ``9.``.
+* ``context_late_report_word`` is the same with the dictionary word ``var``
+  and a space (length 4, index 234, identity) in place of the short copy, so
+  the word's own report waits for its fetch.
+* ``context_pending_second_copy`` ends a 320-byte copy in ``r``, space, then
+  decodes the literal ``Z`` in a one-tree type and switches to a UTF8 type.
+  Its first literal takes ``Z`` and the space; the copy's second-last byte
+  gives another tree.
+* ``context_pending_second_word`` is the same with the word in place of the
+  copy.
+
+Job end: ``ending_literal_types`` decodes 101 bytes and then stops on
+NBLTYPESL 65 at the head of a second meta-block with about 1,600 bytes (105
+beats) behind it. ``ending_window`` stops on WBITS 16 at its first byte, with
+1,547 bytes behind it, so its only output beat is the closing one.
+``ending_format_short`` copies past MLEN in a stream of two beats, so its
+last beat is taken before the fault is found.
+
 Reset sweep: ``traffic_map_rows`` has 16 literal types and a literal map of
 64 rows, each a run of 15 zeros and one of trees 8 to 15.
 ``traffic_block_types`` has 12 literal, 3 command and 3 distance block types
@@ -366,13 +403,36 @@ the Interface document, not from the RTL. It drives the block at its ports
 only: an AXI4-Stream source with random gaps, a sink with random
 back-pressure, an AXI4 dictionary memory that answers each burst 16 cycles
 after its request (for a case with flag bit 1 it holds the first word until
-another word is requested), and an AXI4-Lite master on ``lite_clk``. Protocol checkers
-run in every run: TVALID and data stable until TREADY, contiguous TKEEP and the
-TLAST rules on both streams, and on the dictionary port 16-byte aligned
-addresses, ARSIZE 4, INCR bursts, no burst across a 4 KB boundary, at most
-four bursts outstanding, and ARVALID held until ARREADY except at a core
-reset. Each case is checked byte for byte against its image, together with
-STATUS, OUT_COUNT, IN_COUNT and ``irq``.
+another word is requested), and an AXI4-Lite master on ``lite_clk``.
+``m_axi_aresetn`` is low with the other resets at the start and high
+otherwise. The dictionary memory is reset by it alone, so it keeps and
+answers its bursts across the engine's resets. On demand it holds ARREADY
+low, or holds the beats of an earlier job until a given cycle.
+
+Protocol checkers run in every run:
+
+* TVALID and data stable until TREADY on both streams, except that a core
+  reset may withdraw them, contiguous TKEEP and the TLAST rules.
+* Every job takes its input up to the TLAST beat, and its output is one
+  packet that ends with exactly one TLAST beat. After an error the beats
+  before it are full beats of the prefix, and the TLAST beat has TKEEP zero.
+  A job started before the last packet was closed fails, unless a core reset
+  came between.
+* STATUS leaves BUSY, and ``irq`` rises, only once both TLAST beats have
+  been taken and no dictionary beat is owed, for DONE, ERROR and ABORTED
+  alike.
+* On the dictionary port: 16-byte aligned addresses, ARSIZE 4, INCR bursts,
+  no burst across a 4 KB boundary, at most four bursts outstanding, ARVALID
+  and its fields held until ARREADY through a core reset too, no new request
+  while the core reset is low, no request while beats of an earlier job are
+  owed, and RREADY low once nothing is owed.
+* The outputs of the reset table low during each reset.
+
+Each case is checked byte for byte against its image, together with STATUS,
+OUT_COUNT, IN_COUNT and ``irq``. Sign-off takes at most twelve runs, so the
+groups of good streams share ``test=normal`` and the error groups share
+``test=errors``. A single group can still be run by hand with
+``+test=limits``, ``malformed``, ``straddle`` or ``dr4``.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +440,18 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
    * - Run
      - What it checks
    * - ``test=normal``
-     - Every case of ``normal.hex``
-   * - ``test=limits``, ``test=malformed``
-     - Outcome and code of each case, no TLAST after an error, the output
-       prefix, and a correct job after each error
-   * - ``test=straddle``
-     - The 21 straddling words with a 4 KB-aligned ``DICT_BASE``
-   * - ``test=dr4``
-     - The DR-4 streams, and the second word requested while the first
+     - Every case of ``normal.hex``, the 21 straddling words of
+       ``straddle.hex`` with a 4 KB-aligned ``DICT_BASE``, and the DR-4
+       streams of ``dr4.hex`` with the second word requested while the first
        word's data is held
+   * - ``test=errors``
+     - Every case of ``limits.hex`` and ``malformed.hex``: outcome and code,
+       the output prefix and its closing beat, the input taken up to TLAST,
+       and a correct job after each error
+   * - ``test=context``
+     - The four ``context.hex`` streams, each with the sink always ready and
+       ready 6 % of cycles, and with a dictionary latency of 4 and 200
+       cycles, and once at 25 % and 40 cycles: output byte for byte
    * - ``test=core_reset``
      - A core reset in mid-traffic with bursts outstanding: ports low during
        the reset, STATUS.CORE_RESET, SLVERR for START and ABORT, owed beats
@@ -404,6 +467,28 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
    * - ``test=abort``
      - Abort and a DICT_RESP error with four bursts outstanding, each followed
        by a checked job; ABORT while idle
+   * - ``test=job_end``
+     - The end of a job that stops early, each followed at once by the next
+       stream, which must wait for START and decode. A limit error with 105
+       input beats behind it and its TLAST beat held, and a window error
+       with its closing beat held: STATUS and IRQ_STATUS read BUSY and no
+       outcome, ``irq`` low and START gets SLVERR until the beat is taken.
+       ABORT in mid-stream with at least 40 beats upstream and the TLAST beat
+       held. ABORT with the input done and the output TLAST beat on offer,
+       which gets no closing beat. A FORMAT error in a stream of two beats
+       and a stream truncated by its TLAST beat, where nothing more may be
+       taken. ABORT while an error waits for its TLAST beat, which stays
+       ERROR
+   * - ``test=dict_reset``
+     - Both resets with beats owed, answered 400 cycles later, after the
+       next job has started: they must be taken and dropped before its first
+       request. A core reset while ARVALID waits for ARREADY, with ARREADY
+       given 40 cycles after it and a job started at once, and given during
+       the reset. Both resets with a request waiting. ``m_axi_aresetn`` with
+       beats owed from before a core reset, which the memory then forgets,
+       once after the core reset while RREADY waits for them and once during
+       it, and ``m_axi_aresetn`` while idle with a job started at once. Each
+       is followed by a checked job
    * - ``test=registers``
      - Every register, SLVERR cases, START with ABORT, byte strobes, writes
        with AW before W and W before AW, three to six cycles apart, no beat
@@ -411,19 +496,26 @@ STATUS, OUT_COUNT, IN_COUNT and ``irq``.
        cycle in which DONE is set (the set must win). An error posted with
        no beat owed, with STATUS and IRQ_STATUS read across the posting
        edge (STATUS leaves BUSY exactly when IRQ_STATUS.ERROR is set)
+   * - ``test=status_poll``
+     - DONE set one cycle later on each of 16 passes while STATUS and
+       IRQ_STATUS are read back to back, and 16 more with STATUS alone: some
+       read returns DONE, no later read loses it, ``irq`` stays high, and
+       IRQ_STATUS keeps the bit until the W1C write
    * - ``test=workload``
      - The sustained workload with ``m_axis_tready`` and ``s_axis_tvalid``
        held high; prints ``FIGURE bytes_per_cycle``, ``FIGURE literal_pct``
        and ``FIGURE dict_pct``, then holds an idle window for the power
        figures
-   * - ``test=normal +seed=2 +stress=1``, ``test=dr4 +seed=3 +stress=1``
+   * - ``test=normal +seed=2 +stress=1``
      - The same cases with heavier back-pressure and dictionary latencies of
        4 to 64 cycles
 
-All twelve runs take about 39 s of CPU together, and the bench builds in
-about 40 s. The bench keeps heavy tasks at one call site each, because
-Verilator inlines a task at every call and an earlier form of the bench took
-29 minutes to compile.
+All twelve runs take about 51 s of CPU together when every run passes, of
+which the four runs of the review cases take 12 s, and the bench builds in
+about 40 s. This is above the 40 s that sign-off asks for, and gate-level
+runs and mutants take longer in proportion. The bench keeps heavy tasks at
+one call site each, because Verilator inlines a task at every call and an
+earlier form of the bench took 29 minutes to compile.
 
 Surviving mutants
 -----------------
@@ -431,14 +523,16 @@ Surviving mutants
 Sign-off's mutant check passes, but with signoff 1.6d five mutants first
 survived. Two of them got stronger tests. The ``test=registers`` sweep of
 the error posting kills the one that sets IRQ_STATUS.ERROR a cycle before
-STATUS leaves BUSY, and the held first word in ``test=dr4`` kills the one
+STATUS leaves BUSY, and the held first word in the DR-4 cases kills the one
 that makes every literal after a long suffix wait for its word's fetch. The
 same work found that clearing the suffix bytes on an uncompressed meta-block
 had no test, and ``dr4.hex`` now has a case for it.
 
-Three survive, and we list them as weaknesses of the bench:
+Three survived, and we list them as weaknesses of the bench. The mutant
+check on the RTL with the second review's fixes drew the second and third
+again, and they survived again; it did not draw the first:
 
-* ``rtl/bdec.v`` line 446 (the CDS3 read select 6 in ``hl_tbl_rdata``)
+* ``rtl/bdec.v`` line 449, 446 before those fixes (the read select 6 in ``hl_tbl_rdata``)
   is equivalent. The table read data is used only in the symbol scan and in
   the raw context-map copy, and neither is ever entered with select 6, so
   the mutant changes no value that is consumed. An assertion in a scratch

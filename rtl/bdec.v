@@ -19,6 +19,7 @@ module bdec #(
   output wire         m_axis_tvalid,
   input  wire         m_axis_tready,
 
+  input  wire         m_axi_aresetn,
   output wire [31:0]  m_axi_araddr,
   output wire [7:0]   m_axi_arlen,
   output wire [2:0]   m_axi_arsize,
@@ -66,17 +67,16 @@ module bdec #(
   wire lite_clk;
 
   wire core_rst_q_n;
-  wire lite_rst_q_n;
-  wire both_resets;
   wire job_start;
   wire job_stop;
   wire unit_gate_enable;
+  wire bu_ce_gate_enable;
   wire dp_gate_enable;
   wire port_enable;
 
   bdec_clock_gate u_bu_clock_gate (
     .clk         (clk),
-    .enable      (unit_gate_enable),
+    .enable      (bu_ce_gate_enable),
     .test_enable (scan_en),
     .gclk        (clk_bu)
   );
@@ -104,14 +104,16 @@ module bdec #(
 
   bdec_clock_gate u_ce_clock_gate (
     .clk         (clk),
-    .enable      (unit_gate_enable),
+    .enable      (bu_ce_gate_enable),
     .test_enable (scan_en),
     .gclk        (clk_ce)
   );
 
+  // The dictionary port is also clocked while the shared memory's reset is
+  // low, so that its request register is cleared even with no job or beat.
   bdec_clock_gate u_dp_clock_gate (
     .clk         (clk),
-    .enable      (dp_gate_enable),
+    .enable      (dp_gate_enable | ~m_axi_aresetn),
     .test_enable (scan_en),
     .gclk        (clk_dp)
   );
@@ -235,6 +237,7 @@ module bdec #(
     .clk           (clk_bu),
     .rst_n         (core_rst_q_n),
     .job_start     (job_start),
+    .job_stop      (job_stop),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -587,6 +590,7 @@ module bdec #(
     .clk              (clk_ce),
     .rst_n            (core_rst_q_n),
     .job_start        (job_start),
+    .job_stop         (job_stop),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_kind         (cmd_kind),
@@ -668,7 +672,6 @@ module bdec #(
     .rst_n           (core_rst_q_n),
     .job_start       (job_start),
     .job_stop        (job_stop),
-    .both_resets     (both_resets),
     .dict_base       (dict_base),
     .dreq_valid      (dreq_valid),
     .dreq_ready      (dreq_ready),
@@ -678,6 +681,7 @@ module bdec #(
     .dword_ready     (dword_ready),
     .dword_data      (dword_data),
     .dword_length    (dword_length),
+    .m_axi_aresetn   (m_axi_aresetn),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arlen     (m_axi_arlen),
     .m_axi_arsize    (m_axi_arsize),
@@ -713,7 +717,6 @@ module bdec #(
   ) u_regs (
     .clk               (lite_clk),
     .lite_rst_n        (lite_rst_n),
-    .lite_rst_q_n      (lite_rst_q_n),
     .s_axil_awaddr     (s_axil_awaddr[11:2]),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -752,8 +755,6 @@ module bdec #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .core_rst_q_n      (core_rst_q_n),
-    .lite_rst_q_n      (lite_rst_q_n),
-    .both_resets       (both_resets),
     .ctrl_start        (ctrl_start),
     .ctrl_abort        (ctrl_abort),
     .irq_clear         (irq_clear),
@@ -776,6 +777,7 @@ module bdec #(
     .job_start         (job_start),
     .job_stop          (job_stop),
     .unit_gate_enable  (unit_gate_enable),
+    .bu_ce_gate_enable (bu_ce_gate_enable),
     .dp_gate_enable    (dp_gate_enable),
     .port_enable       (port_enable),
     .irq               (irq),

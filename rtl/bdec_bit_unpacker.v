@@ -3,6 +3,7 @@ module bdec_bit_unpacker (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         job_start,
+  input  wire         job_stop,
 
   input  wire [127:0] s_axis_tdata,
   input  wire [15:0]  s_axis_tkeep,
@@ -242,7 +243,8 @@ module bdec_bit_unpacker (
       end
 
       // ring and position
-      if (stream_end || draining) begin
+      // A stopped job discards the rest of its stream as a finished one does.
+      if (stream_end || job_stop || draining) begin
         line_valid <= 2'b00;
         available <= 9'd0;
         draining <= 1'b1;
@@ -257,7 +259,7 @@ module bdec_bit_unpacker (
         line_write <= ~line_write;
         end_known <= slot_last[slot_read];
       end
-      ended <= ended | stream_end;
+      ended <= ended | stream_end | job_stop;
       done_q <= ended & last_taken;
 
       // byte mode

@@ -3,8 +3,6 @@ module bdec_control (
   input  wire        clk,
   input  wire        core_rst_n,
   output wire        core_rst_q_n,
-  input  wire        lite_rst_q_n,
-  output wire        both_resets,
 
   input  wire        ctrl_start,
   input  wire        ctrl_abort,
@@ -30,6 +28,7 @@ module bdec_control (
   output wire        job_start,
   output wire        job_stop,
   output wire        unit_gate_enable,
+  output wire        bu_ce_gate_enable,
   output wire        dp_gate_enable,
   output wire        port_enable,
   output wire        irq,
@@ -56,7 +55,7 @@ module bdec_control (
   reg        abort_seen;
   reg [1:0]  clear_seen;
   reg [31:4] dict_base_q;
-  reg        outcome_error;                // outcome to post once no beat is owed
+  reg        outcome_error;                // outcome to post once the drain ends
   reg [3:0]  outcome_code;
   reg        busy_q;
   reg        done_q;
@@ -101,6 +100,12 @@ module bdec_control (
   wire job_error = active & any_error;
   wire job_abort = active & abort_event;
   wire job_end = job_error | job_abort | job_done;
+
+  // A stopped job still takes its input through TLAST and closes its output
+  // packet, so both ends and the dictionary port must be quiet before the
+  // outcome is posted.
+  wire draining = (state == S_DRAIN);
+  wire drain_end = draining & ~stop_q & bu_done & ce_done & beats_owed_zero;
 
   // JOB STATE
   always @(posedge clk) begin
@@ -159,7 +164,7 @@ module bdec_control (
         end
 
         S_DRAIN: begin
-          if (beats_owed_zero && !stop_q) begin
+          if (drain_end) begin
             busy_q <= 1'b0;
             done_q <= 1'b0;
             error_q <= outcome_error;
@@ -176,7 +181,7 @@ module bdec_control (
 
       // set wins over a clear in the same cycle
       irq_status_q <= (irq_status_q & ~clear_event)
-                    | {(state == S_DRAIN) & beats_owed_zero & ~stop_q & outcome_error,
+                    | {drain_end & outcome_error,
                        (state == S_RUN) & job_done & ~job_error & ~job_abort};
     end
   end
@@ -188,16 +193,16 @@ module bdec_control (
 
   // OUTPUTS
   assign core_rst_q_n = reset_q_n;
-  assign both_resets = ~reset_q_n & ~lite_rst_q_n;
   assign dict_base = dict_base_q;
 
   assign job_start = start_q;
   assign job_stop = stop_q;
-  // The units stay clocked for the stop cycle, because their byte counts take
-  // a beat handshaken at the stopping edge one cycle later.
-  assign unit_gate_enable = running | stop_q | ~reset_q_n;
+  // The decoders stop with the job. The bit unpacker and the copy engine run
+  // on through the drain.
+  assign unit_gate_enable = running | ~reset_q_n;
+  assign bu_ce_gate_enable = running | draining | ~reset_q_n;
   assign dp_gate_enable = running | stop_q | ~beats_owed_zero | ~reset_q_n;
-  assign port_enable = reset_q_n & running & ~start_q;
+  assign port_enable = reset_q_n & ~start_q & (running | draining);
   assign irq = irq_q;
 
   assign status_busy = busy_q & reset_q_n;

@@ -5,6 +5,7 @@ module bdec_copy_engine #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         job_start,
+  input  wire         job_stop,
 
   // COMMANDS
   input  wire         cmd_valid,
@@ -70,6 +71,19 @@ module bdec_copy_engine #(
   localparam [2:0] KIND_END = 3'd4;
 
   wire clear = job_start;
+
+  // JOB STOP
+  // After an error or abort nothing more issues. The chunks in flight still
+  // reach the packer, which then closes the output.
+  reg stopped;
+
+  always @(posedge clk) begin
+    if (!rst_n || clear) begin
+      stopped <= 1'b0;
+    end else if (job_stop) begin
+      stopped <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // COMMAND STAGING
@@ -297,7 +311,7 @@ module bdec_copy_engine #(
                        + {2'd0, s3_valid & s3_completes};
   wire       room = ({1'b0, lines_used} + {1'b0, in_flight}) < {1'b0, LINE_SLOTS};
 
-  assign issue = active_valid && kind_ready && room;
+  assign issue = active_valid && kind_ready && room && !stopped;
   wire history_chunk = is_history && !remaining_zero;
   wire window_chunk = is_window && !remaining_zero;
 
@@ -780,6 +794,7 @@ module bdec_copy_engine #(
   wire         end_partial;
   wire [3:0]   end_keep;
   wire         any_output;
+  wire         close = stopped && !s1_valid && !s2_valid && !s3_valid;
 
   bdec_output_packer u_output_packer (
     .clk              (clk),
@@ -790,6 +805,7 @@ module bdec_copy_engine #(
     .chunk_position   (s3_position),
     .chunk_report     (s3_report),
     .chunk_end        (s3_end),
+    .close            (close),
     .chunk_lanes      (s3_lanes),
     .chunk_completes  (s3_completes),
     .line_select      (s3_line_select),

@@ -6,7 +6,6 @@ module bdec_dict_port (
   input  wire         rst_n,
   input  wire         job_start,
   input  wire         job_stop,
-  input  wire         both_resets,
   input  wire [31:4]  dict_base,
   input  wire         dreq_valid,
   output wire         dreq_ready,
@@ -16,6 +15,7 @@ module bdec_dict_port (
   input  wire         dword_ready,
   output wire [191:0] dword_data,
   output wire [4:0]   dword_length,
+  input  wire         m_axi_aresetn,
   output wire [31:0]  m_axi_araddr,
   output wire [7:0]   m_axi_arlen,
   output wire [2:0]   m_axi_arsize,
@@ -110,18 +110,23 @@ module bdec_dict_port (
   wire [3:0] ar_beats = {2'b00, ar_length} + 4'd1;
 
   // New bursts wait while beats of a stopped job or of the time before a core
-  // reset are still owed, so that every owed beat is known to be stale.
-  wire issue_open = ~ar_valid & ~stopped & ~job_start & ~job_stop & ~error_seen & (beats_owed == beats_expected) & (bursts_active != 3'd4);
+  // reset are still owed, so that every owed beat is known to be stale. The
+  // reset pins stop an issue directly, because the registered core reset
+  // arrives one edge late and a burst issued into the memory's reset is lost.
+  wire issue_open = core_rst_n & m_axi_aresetn & ~ar_valid & ~stopped & ~job_start & ~job_stop & ~error_seen
+                  & (beats_owed == beats_expected) & (bursts_active != 3'd4);
   wire issue_second = issue_open & second_valid;
 
   assign request_commit = issue_open & ~second_valid & request_valid & (slots_used != SLOTS);
 
   wire ar_load = issue_second | request_commit;
 
-  // arvalid is a port flop, so the core reset is taken from the pin and
-  // withdraws an offered burst at the first edge of the reset.
+  // Only the reset of the shared memory clears the request register. A burst
+  // offered when the job stops or the core reset comes stays valid with its
+  // address and length until it is taken, as AXI4 requires, and its beats are
+  // counted and dropped.
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!m_axi_aresetn) begin
       ar_valid <= 1'b0;
     end else if (ar_load) begin
       ar_valid <= 1'b1;
@@ -130,8 +135,6 @@ module bdec_dict_port (
     end
   end
 
-  // A burst already offered when the job stops stays valid until it is taken,
-  // as AXI4 requires, and its beats are counted as stale.
   always @(posedge clk) begin
     if (job_clear) begin
       ar_current <= 1'b0;
@@ -184,10 +187,11 @@ module bdec_dict_port (
   end
 
   // OWED BEATS
-  // The count and rready run on the ungated clock and ignore the core reset,
-  // because the shared memory still returns every beat that it accepted a
-  // burst for. rready is high exactly while a beat is owed, so the clock gate
-  // of this unit is open whenever a beat can be taken.
+  // The count and rready run on the ungated clock and only the reset of the
+  // shared memory clears them, because the memory returns every beat that it
+  // accepted a burst for. rready is high exactly while a beat is owed, so the
+  // clock gate of this unit is open whenever a beat can be taken. It is held
+  // low during a core reset and the owed beats are taken after it.
   reg beat_taken;
   reg rready;
 
@@ -195,14 +199,15 @@ module bdec_dict_port (
   wire       owed_next = ar_handshake | (beats_owed != {3'd0, beat_taken});
 
   always @(posedge clk_free) begin
-    if (both_resets) begin
+    if (!m_axi_aresetn) begin
       beat_taken <= 1'b0;
       beats_owed <= 4'd0;
+      rready <= 1'b0;
     end else begin
       beat_taken <= m_axi_rvalid & rready;
       beats_owed <= beats_owed_next;
+      rready <= core_rst_n & owed_next;
     end
-    rready <= core_rst_n & ~both_resets & owed_next;
   end
 
   assign m_axi_rready = rready;

@@ -9,6 +9,7 @@ module bdec_output_packer (
   input  wire [13:0]             chunk_position,  // output byte of chunk byte 0, modulo 16 KB
   input  wire                    chunk_report,
   input  wire                    chunk_end,
+  input  wire                    close,           // job stopped and no chunk in flight
   input  wire [127:0]            chunk_lanes,     // chunk byte j in lane (chunk_position + j) mod 16
   input  wire                    chunk_completes, // the chunk finishes its line
   input  wire [3:0]              line_select,     // one-hot chunk_position[5:4]
@@ -112,6 +113,12 @@ module bdec_output_packer (
         end_seen <= 1'b1;
         end_partial <= (offset != 4'd0);
         end_keep <= offset;
+      end else if (close && !end_seen) begin
+        // A stopped job ends on an empty TLAST beat, so the open line is
+        // dropped rather than sent short.
+        end_seen <= 1'b1;
+        end_partial <= 1'b1;
+        end_keep <= 4'd0;
       end
     end
   end

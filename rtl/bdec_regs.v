@@ -4,7 +4,6 @@ module bdec_regs #(
 ) (
   input  wire        clk,
   input  wire        lite_rst_n,
-  output wire        lite_rst_q_n,
 
   input  wire [11:2] s_axil_awaddr,
   input  wire        s_axil_awvalid,
@@ -230,7 +229,6 @@ module bdec_regs #(
   end
 
   // OUTPUTS
-  assign lite_rst_q_n = reset_q_n;
 
   assign s_axil_awready = awready_q & reset_q_n;
   assign s_axil_wready = wready_q & reset_q_n;

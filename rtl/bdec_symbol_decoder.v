@@ -151,13 +151,15 @@ module bdec_symbol_decoder (
   // LAST TWO BYTES
   // A pending last byte waits for the report's last byte. A pending
   // second-last byte waits for the report's second-last byte, or for its
-  // last byte once a literal has shifted the position along.
+  // last byte once a literal has shifted the position along. Reports come
+  // back in command order, and only the report that answers the latest mark
+  // may fill, which is the one that comes while a single mark is open.
   reg [7:0]  last_byte;
   reg [7:0]  second_byte;
   reg        last_pending;
   reg        second_pending;
   reg        second_select;
-  reg [3:0]  marks_open;
+  reg [3:0]  marks_open;                   // 14 at most, the commands in flight
 
   // BLOCK SWITCH STATE
   wire [5:0] type_l;

@@ -44,6 +44,7 @@ module bdec_tb;
   reg     clk = 1'b0;
   reg     core_rst_n = 1'b0;
   reg     lite_rst_n = 1'b0;
+  reg     m_axi_aresetn = 1'b0;
   reg     lite_clk_en = 1'b0;
   longint cycle = 0;
 
@@ -129,6 +130,7 @@ module bdec_tb;
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
+    .m_axi_aresetn  (m_axi_aresetn),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_arsize   (m_axi_arsize),
@@ -167,6 +169,7 @@ module bdec_tb;
   bdec_tb_dict_memory u_memory (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .aresetn    (m_axi_aresetn),
     .araddr     (m_axi_araddr),
     .arlen      (m_axi_arlen),
     .arsize     (m_axi_arsize),
@@ -181,9 +184,8 @@ module bdec_tb;
   );
 
   bit source_active = 1'b0;
-  bit source_restart = 1'b0;      // drop the beat on offer: software flushed the stream
+  bit source_restart = 1'b0;      // drop the beat on offer after a core reset
   bit source_dropped = 1'b0;
-  bit output_may_stop = 1'b0;     // an error, abort or reset may end the output early
   bit checks_on = 1'b0;           // the first reset has acted
 
   bdec_tb_stream_checker #(.NAME("s_axis")) u_input_checker (
@@ -193,7 +195,8 @@ module bdec_tb;
     .tlast            (s_axis_tlast),
     .tvalid           (s_axis_tvalid),
     .tready           (s_axis_tready),
-    .withdraw_allowed (!source_active || source_dropped)
+    .withdraw_allowed (!source_active || source_dropped),
+    .restart          (!core_rst_n)
   );
 
   bdec_tb_stream_checker #(.NAME("m_axis")) u_output_checker (
@@ -203,7 +206,8 @@ module bdec_tb;
     .tlast            (m_axis_tlast),
     .tvalid           (m_axis_tvalid && checks_on),
     .tready           (m_axis_tready),
-    .withdraw_allowed (output_may_stop || !core_rst_n)
+    .withdraw_allowed (!core_rst_n),
+    .restart          (!core_rst_n)
   );
 
   // FAILURES
@@ -335,6 +339,7 @@ module bdec_tb;
       fail_now($sformatf("cannot open %s", file));
     end
     $fclose(fd);
+    list.delete();
 
     for (int i = region; i < region + REGION_BYTES; i++) begin
       image[i] = 8'h0;
@@ -378,10 +383,19 @@ module bdec_tb;
   // COMPRESSED INPUT SOURCE
   int      source_at = 0;
   int      source_length = 0;
+  int      job_in_length = 0;       // input bytes of the running job's stream
   int      source_next = 0;         // first byte of the beat on offer
   int      source_taken = 0;
   int      source_gap_pct = 0;
   longint  source_hold_until = 0;   // no beat is offered before this edge
+  bit      source_hold_last = 1'b0; // the TLAST beat waits for source_last_release
+  longint  source_last_release = 0;
+  bit      source_armed = 1'b0;     // the stream on offer belongs to a started job
+  bit      source_follow = 1'b0;    // offer the queued stream right after the TLAST beat
+  bit      source_queued = 1'b0;    // the stream on offer is the queued one, not yet started
+  bit      source_switch = 1'b0;
+  int      follow_at = 0;
+  int      follow_length = 0;
   bit      input_done = 1'b0;
   longint  input_done_edge = 0;
   bit      input_started = 1'b0;
@@ -395,9 +409,11 @@ module bdec_tb;
       @(negedge clk);
       fire = s_axis_tvalid && s_axis_tready;
       if (fire) begin
-        if (!job_armed) begin
+        if (source_queued) begin
+          fail("a beat of the next stream was taken before its START");
+        end else if (!job_armed || !source_armed) begin
           fail("s_axis beat taken while no job is started");
-        end else if (transfers_closed) begin
+        end else if (transfers_closed || input_done) begin
           fail("s_axis beat taken after the job stopped");
         end
         source_taken += $countones(s_axis_tkeep);
@@ -407,15 +423,28 @@ module bdec_tb;
           first_input_edge = cycle + 1;
           first_input_time = $realtime + period_ns / 2.0;
         end
-        if (s_axis_tlast) begin
+        if (s_axis_tlast && !source_queued) begin
           input_done = 1'b1;
           input_done_edge = cycle + 1;
+          if (source_follow) begin
+            source_follow = 1'b0;
+            source_switch = 1'b1;
+          end
         end
       end
 
       @(posedge clk);
       #(drive_delay);
       source_dropped = 1'b0;
+      if (source_switch) begin
+        // the next stream follows at once, as a DMA source sends it
+        source_switch = 1'b0;
+        source_queued = 1'b1;
+        source_armed = 1'b0;
+        source_at = follow_at;
+        source_length = follow_length;
+        source_next = 0;
+      end
       if (source_restart) begin
         source_restart = 1'b0;
         source_dropped = s_axis_tvalid && !fire;
@@ -424,6 +453,7 @@ module bdec_tb;
         // hold the beat on offer
       end else if (source_active && cycle >= source_hold_until
                    && (source_next < source_length || source_next == 0)
+                   && !(source_hold_last && source_next + 16 >= source_length && cycle < source_last_release)
                    && int'(next_random() % 100) >= source_gap_pct) begin
         // an empty stream is one beat with TKEEP all zero and TLAST
         for (int i = 0; i < 16; i++) begin
@@ -447,7 +477,9 @@ module bdec_tb;
   bit      sink_active = 1'b0;
   int      sink_at = 0;
   int      sink_length = 0;           // expected bytes, or the prefix before an error
-  bit      sink_prefix_only = 1'b0;   // the job stops early: prefix only, no TLAST
+  bit      sink_prefix_only = 1'b0;   // an error: full beats of the prefix, then the closing beat
+  bit      sink_may_close = 1'b0;     // an abort: the closing beat may end the stream early
+  bit      sink_closed = 1'b0;        // the closing beat was taken
   int      sink_ready_pct = 100;
   int      sink_bytes = 0;
   int      sink_beats = 0;
@@ -478,10 +510,18 @@ module bdec_tb;
 
     total_beats = sink_length == 0 ? 1 : (sink_length + 15) / 16;
     remaining = sink_length - 16 * sink_beats;
-    if (sink_prefix_only) begin
+    if ((sink_prefix_only || sink_may_close) && m_axis_tlast && m_axis_tkeep == 16'h0) begin
+      // the closing beat of a job that stopped early
+      expected_keep = 16'h0;
+      expected_last = 1'b1;
+      sink_closed = 1'b1;
+    end else if (sink_prefix_only) begin
       expected_keep = 16'hffff;
       expected_last = 1'b0;
-      if (remaining < 16) begin
+      if (m_axis_tlast) begin
+        fail($sformatf("m_axis beat %0d closes a stopped job with TKEEP 0x%04h, expected TKEEP 0",
+                       sink_beats, m_axis_tkeep));
+      end else if (remaining < 16) begin
         fail($sformatf("m_axis beat %0d goes past the %0d bytes decoded before the error", sink_beats, sink_length));
       end
     end else begin
@@ -492,10 +532,10 @@ module bdec_tb;
       expected_last = sink_beats == total_beats - 1;
     end
 
-    if (m_axis_tkeep != expected_keep) begin
+    if (m_axis_tkeep != expected_keep && !(sink_prefix_only && m_axis_tlast)) begin
       fail($sformatf("m_axis beat %0d has TKEEP 0x%04h, expected 0x%04h", sink_beats, m_axis_tkeep, expected_keep));
     end
-    if (m_axis_tlast != expected_last) begin
+    if (m_axis_tlast != expected_last && !sink_prefix_only) begin
       fail($sformatf("m_axis beat %0d has TLAST %0d, expected %0d", sink_beats, m_axis_tlast, expected_last));
     end
     for (int i = 0; i < 16; i++) begin
@@ -536,21 +576,33 @@ module bdec_tb;
   end
 
   // PORTS DURING RESETS
+  // m_axi_arvalid may stay high through a core reset, for a request issued
+  // before it; the dictionary memory checks that no new one starts.
   initial begin : reset_monitor
     bit core_low_before;
     bit lite_low_before;
+    bit dictionary_low_before;
 
     core_low_before = 1'b0;
     lite_low_before = 1'b0;
+    dictionary_low_before = 1'b0;
     forever begin
       @(negedge clk);
       if (core_low_before) begin
-        if (s_axis_tready || m_axis_tvalid || m_axi_arvalid || m_axi_rready || irq) begin
-          fail($sformatf("core reset: s_axis_tready %0d m_axis_tvalid %0d m_axi_arvalid %0d m_axi_rready %0d irq %0d, all must be low",
-                         s_axis_tready, m_axis_tvalid, m_axi_arvalid, m_axi_rready, irq));
+        if (s_axis_tready || m_axis_tvalid || m_axi_rready || irq) begin
+          fail($sformatf("core reset: s_axis_tready %0d m_axis_tvalid %0d m_axi_rready %0d irq %0d, all must be low",
+                         s_axis_tready, m_axis_tvalid, m_axi_rready, irq));
         end
       end
       core_low_before = !core_rst_n;
+
+      if (dictionary_low_before) begin
+        if (m_axi_arvalid || m_axi_rready) begin
+          fail($sformatf("m_axi_aresetn low: m_axi_arvalid %0d m_axi_rready %0d, both must be low",
+                         m_axi_arvalid, m_axi_rready));
+        end
+      end
+      dictionary_low_before = !m_axi_aresetn;
 
       if (lite_clk_en) begin
         if (lite_low_before) begin
@@ -616,6 +668,7 @@ module bdec_tb;
 
   // INTERRUPT TIMING
   bit irq_seen = 1'b0;             // irq was high since the bench cleared this
+  bit irq_watch = 1'b0;            // irq must not fall: no W1C write is made
   longint irq_rise_edge = 0;
 
   initial begin : irq_monitor
@@ -628,9 +681,12 @@ module bdec_tb;
         if (u_memory.owed_beats != 0 || u_memory.owed_zero_edge > cycle) begin
           fail("irq rose while dictionary beats were owed");
         end
-        if (!expect_error && (!output_done || output_done_edge > cycle || !input_done || input_done_edge > cycle)) begin
+        if (!output_done || output_done_edge > cycle || !input_done || input_done_edge > cycle) begin
           fail("irq rose before both TLAST beats were taken");
         end
+      end
+      if (irq_watch && irq_before && !irq) begin
+        fail("irq fell while no W1C write was made");
       end
       if (irq && !irq_before) begin
         irq_rise_edge = cycle;
@@ -643,9 +699,22 @@ module bdec_tb;
   end
 
   // WATCHDOG
+  // A run that has failed stops a while later, so that a hang after the
+  // first failure does not run to the case budget.
+  localparam int AFTER_FAILURE = 20000;
+
   initial begin : watchdog
+    longint failed_at;
+
+    failed_at = 0;
     forever begin
       @(negedge clk);
+      if (failed_at == 0 && total_errors() != 0) begin
+        failed_at = cycle;
+      end
+      if (failed_at != 0 && cycle > failed_at + AFTER_FAILURE) begin
+        finish_run();
+      end
       if (case_deadline != 0 && cycle > case_deadline) begin
         fail($sformatf("no end within %0d cycles (in %0d of %0d bytes, out %0d of %0d bytes, %0d bursts outstanding, %0d beats owed)",
                        case_budget, source_taken, source_length, sink_bytes, sink_length,
@@ -1013,7 +1082,9 @@ module bdec_tb;
     return 32'h4000_0000 + ((next_random() % 65536) << 4);
   endfunction
 
-  task automatic prepare_case(input int at, input string label, input int truncate_to = 0);
+  // With keep_source the stream is already on offer, queued after the last one.
+  task automatic prepare_case(input int at, input string label, input int truncate_to = 0,
+                              input bit keep_source = 1'b0);
     read_case(at);
     case_label = label;
     expect_error = case_outcome != 0;
@@ -1029,18 +1100,29 @@ module bdec_tb;
       expect_code = 7;
       expect_either = 1'b0;
     end
-    source_restart = 1'b1;
-    source_next = 0;
+    job_in_length = source_length;
+    if (keep_source && !(source_queued && source_at == case_in_at && source_length == case_in_length)) begin
+      fail("the next stream was never offered, because the last one's TLAST beat was not taken");
+      keep_source = 1'b0;
+    end
+    if (!keep_source) begin
+      source_restart = 1'b1;
+      source_next = 0;
+      source_queued = 1'b0;
+    end
+    source_follow = 1'b0;
+    source_hold_last = 1'b0;
     source_taken = 0;
     input_done = 1'b0;
     input_started = 1'b0;
     sink_at = case_out_at;
     sink_length = case_out_length;
     sink_prefix_only = expect_error;
+    sink_may_close = 1'b0;
+    sink_closed = 1'b0;
     sink_bytes = 0;
     sink_beats = 0;
     output_done = 1'b0;
-    output_may_stop = expect_error;
     case_budget = 20000 + 40 * longint'(case_in_length + case_out_length) * (stress ? 3 : 1);
     case_deadline = cycle + case_budget;
   endtask
@@ -1058,11 +1140,15 @@ module bdec_tb;
   // The job is armed before the write, because the engine may take the first
   // beat before the response arrives.
   task automatic start_job(input logic [31:0] command = CTRL_START, input logic [1:0] expected = OKAY);
+    if (!u_output_checker.packet_start) begin
+      fail("the last job's output packet was never closed with TLAST");
+    end
     job_armed = 1'b1;
     transfers_closed = 1'b0;
     sink_active = 1'b1;
     source_active = 1'b1;
-    u_output_checker.packet_start = 1'b1;
+    source_armed = 1'b1;
+    source_queued = 1'b0;
     u_memory.base = job_base;
     u_memory.requests_allowed = 1'b1;
     u_memory.new_job = 1'b1;
@@ -1072,7 +1158,8 @@ module bdec_tb;
   task automatic close_job();
     job_armed = 1'b0;
     transfers_closed = 1'b1;
-    source_active = 1'b0;
+    source_armed = 1'b0;
+    source_active = source_queued;
     sink_active = 1'b0;
     u_memory.requests_allowed = 1'b0;
     case_deadline = 0;
@@ -1103,10 +1190,25 @@ module bdec_tb;
         end
       end
     end
+    ended_checks();
+  endtask
+
+  // The end of every job, whatever its outcome, waits for the input TLAST
+  // beat, the output TLAST beat and the last owed dictionary beat.
+  function automatic void ended_checks();
     if (u_memory.owed_beats != 0) begin
       fail($sformatf("the job ended with %0d dictionary beats owed", u_memory.owed_beats));
     end
-  endtask
+    if (!input_done) begin
+      fail($sformatf("the job ended before the input TLAST beat was taken (%0d of %0d bytes taken)",
+                     source_taken, job_in_length));
+    end
+    if (!output_done && (sink_prefix_only || sink_may_close)) begin
+      fail("the job ended before a closing TLAST beat was taken");
+    end else if (!output_done) begin
+      fail("the job ended before the output TLAST beat was taken");
+    end
+  endfunction
 
   task automatic clear_irq_status(input logic [31:0] set_bits);
     if (set_bits != 0 && next_random() % 2 == 0) begin
@@ -1147,9 +1249,11 @@ module bdec_tb;
       if (!output_done || sink_bytes != sink_length) begin
         fail($sformatf("%0d of %0d output bytes arrived, TLAST %0d", sink_bytes, sink_length, output_done));
       end
-      if (!input_done || source_taken != source_length) begin
-        fail($sformatf("%0d of %0d input bytes were taken", source_taken, source_length));
-      end
+    end else if (!sink_closed) begin
+      fail("no closing beat with TKEEP 0 and TLAST after the error");
+    end
+    if (!input_done || source_taken != job_in_length) begin
+      fail($sformatf("%0d of %0d input bytes were taken", source_taken, job_in_length));
     end
     expect_register(REG_OUT_COUNT, sink_bytes);
     expect_register(REG_IN_COUNT, source_taken);
@@ -1162,6 +1266,28 @@ module bdec_tb;
     end
     wait_cycles(16);
     stop_on_failure();
+  endtask
+
+  // ABORT stops decoding at once. The rest of the input up to its TLAST beat
+  // is taken and dropped, and a closing beat ends the output unless its own
+  // TLAST beat has gone, before STATUS shows ABORTED.
+  task automatic abort_job(input logic [31:0] command = CTRL_ABORT, input int ready_after = -1);
+    sink_may_close = 1'b1;
+    disturbed = 1'b1;
+    write_register(REG_CTRL, command);
+    if (ready_after >= 0) begin
+      sink_ready_pct = ready_after;
+    end
+    await_end(WAIT_ABORTED);
+    expect_register(REG_STATUS, STATUS_ABORTED);
+    expect_register(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_OUT_COUNT, sink_bytes);
+    expect_register(REG_IN_COUNT, source_taken);
+    if (source_taken != job_in_length) begin
+      fail($sformatf("%0d of %0d input bytes were taken before ABORTED", source_taken, job_in_length));
+    end
+    check_irq(1'b0, "after an abort");
+    close_job();
   endtask
 
   // Starts one case with random settings.
@@ -1277,7 +1403,7 @@ module bdec_tb;
   endtask
 
   // TESTS
-  task automatic test_group(input string file, input string name, input bit page_aligned);
+  task automatic test_group(input string file, input string name, input bit page_aligned, input bit figures = 1'b1);
     int probe;
     int count;
 
@@ -1307,14 +1433,31 @@ module bdec_tb;
         run_case(probe_list[probe], $sformatf("%s case %0d, next job", name, i), page_aligned);
       end
     end
-    $display("FIGURE cases %0d", count);
-    $display("FIGURE most_outstanding_bursts %0d", u_memory.most_outstanding);
+    if (figures) begin
+      $display("FIGURE cases %0d", count);
+      $display("FIGURE most_outstanding_bursts %0d", u_memory.most_outstanding);
+    end
   endtask
 
-  task automatic test_straddle();
-    test_group("tests/cases/straddle.hex", "straddle", 1'b1);
-    $display("FIGURE split_bursts %0d", u_memory.split_pairs);
-    if (u_memory.split_pairs == 0) begin
+  task automatic test_good_streams();
+    test_group("tests/cases/normal.hex", "normal", 1'b0);
+    test_straddle(1'b0);
+    test_group("tests/cases/dr4.hex", "dr4", 1'b0, 1'b0);
+  endtask
+
+  task automatic test_errors();
+    test_group("tests/cases/limits.hex", "limits", 1'b0);
+    test_group("tests/cases/malformed.hex", "malformed", 1'b0, 1'b0);
+  endtask
+
+  task automatic test_straddle(input bit figures = 1'b1);
+    int splits;
+
+    splits = u_memory.split_pairs;
+    test_group("tests/cases/straddle.hex", "straddle", 1'b1, figures);
+    splits = u_memory.split_pairs - splits;
+    $display("FIGURE split_bursts %0d", splits);
+    if (splits == 0) begin
       fail("no word was split at a 4 KB boundary, so the split went unseen");
     end
   endtask
@@ -1378,7 +1521,6 @@ module bdec_tb;
     set_traffic(40, 40);
     start_job();
     wait_for_traffic(2, "short core reset");
-    output_may_stop = 1'b1;
     disturbed = 1'b1;
     edges = random_range(2, 5);
     $display("FIGURE reset_outstanding_bursts %0d", u_memory.outstanding_bursts);
@@ -1403,7 +1545,6 @@ module bdec_tb;
       start_job();
       wait (input_started);
       wait_cycles(map_start + offset);
-      output_may_stop = 1'b1;
       disturbed = 1'b1;
       core_reset(2);
       close_job();
@@ -1418,7 +1559,6 @@ module bdec_tb;
     set_traffic(40, 40);
     start_job();
     wait_for_traffic(1, "long core reset");
-    output_may_stop = 1'b1;
     disturbed = 1'b1;
     @(posedge clk);
     #(drive_delay);
@@ -1540,18 +1680,7 @@ module bdec_tb;
     set_traffic(96, 96);
     start_job();
     wait_for_traffic(4, "abort");
-    output_may_stop = 1'b1;
-    disturbed = 1'b1;
-    write_register(REG_CTRL, CTRL_ABORT);
-    wait_cycles(2);
-    transfers_closed = 1'b1;
-    await_end(WAIT_ABORTED);
-    expect_register(REG_STATUS, STATUS_ABORTED);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    expect_register(REG_OUT_COUNT, sink_bytes);
-    expect_register(REG_IN_COUNT, source_taken);
-    check_irq(1'b0, "after an abort");
-    close_job();
+    abort_job();
     default_traffic();
     stop_on_failure();
     run_case(case_list[1], "abort, next job");
@@ -1564,7 +1693,6 @@ module bdec_tb;
     expect_error = 1'b1;
     expect_code = 8;
     sink_prefix_only = 1'b1;
-    output_may_stop = 1'b1;
     start_job();
     wait_for_traffic(4, "dictionary error");
     u_memory.inject_error = 1'b1;
@@ -1609,6 +1737,7 @@ module bdec_tb;
     int read_at;
     int distance;
     int gap_pct;
+    int ready_pct;
     longint start_edge;
     longint read_edge;
     int status_left_busy [POST_SPAN * 2 + 1];
@@ -1774,18 +1903,7 @@ module bdec_tb;
     sink_ready_pct = 0;
     start_job();
     wait_cycles(40);
-    output_may_stop = 1'b1;
-    disturbed = 1'b1;
-    write_register(REG_CTRL, CTRL_START | CTRL_ABORT);
-    wait_cycles(2);
-    transfers_closed = 1'b1;
-    await_end(WAIT_ABORTED);
-    expect_register(REG_STATUS, STATUS_ABORTED);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    expect_register(REG_OUT_COUNT, sink_bytes);
-    expect_register(REG_IN_COUNT, source_taken);
-    close_job();
-    sink_ready_pct = stress ? 40 : 75;
+    abort_job(CTRL_START | CTRL_ABORT, stress ? 40 : 75);
 
     // no job starts from START and ABORT together while idle
     prepare_case(case_list[0], "registers, START and ABORT while idle");
@@ -1852,7 +1970,7 @@ module bdec_tb;
       check_irq(value[0], "after a W1C write met the end of the job");
       expect_register(REG_STATUS, STATUS_DONE);
       expect_register(REG_OUT_COUNT, sink_length);
-      expect_register(REG_IN_COUNT, source_length);
+      expect_register(REG_IN_COUNT, job_in_length);
       close_job();
       sink_hold_last = 1'b0;
       write_register(REG_IRQ_STATUS, 32'h3);
@@ -1874,6 +1992,8 @@ module bdec_tb;
     // cross the edge at which the error is posted. A read is placed by its
     // distance from the rise of irq in its own pass, and at every distance
     // STATUS must have left BUSY exactly when IRQ_STATUS.ERROR reads set.
+    // The sink takes every beat at once, so that the closing beat does not
+    // move the posting from pass to pass.
     load_cases("tests/cases/malformed.hex", REGION_BYTES, probe_list);
     failing = -1;
     foreach (probe_list[i]) begin
@@ -1890,7 +2010,9 @@ module bdec_tb;
       irq_status_set[i] = -1;
     end
     gap_pct = source_gap_pct;
+    ready_pct = sink_ready_pct;
     source_gap_pct = 0;
+    sink_ready_pct = 100;
     set_irq_enable(32'h2);
     read_at = 0;
     for (int pass = 0; pass <= 2 * POST_HOLDS; pass++) begin
@@ -1930,6 +2052,7 @@ module bdec_tb;
       end
     end
     source_gap_pct = gap_pct;
+    sink_ready_pct = ready_pct;
     source_hold_until = 0;
 
     case_label = "registers, error posting";
@@ -1953,6 +2076,507 @@ module bdec_tb;
         run_case(case_list[i], $sformatf("registers, normal case %0d", i));
       end
     end
+  endtask
+
+  // LITERAL CONTEXT ACROSS LATE COPY REPORTS
+  // Each case runs with the sink and the dictionary fast and slow, so that
+  // the report of a long copy or of a fetched word comes at different times
+  // against the decoding of the next command and literal.
+  task automatic test_context();
+    int ready_pct [5] = '{100, 100, 6, 6, 25};
+    int latency [5] = '{4, 200, 4, 200, 40};
+    int saved_ready;
+
+    load_cases("tests/cases/context.hex", 0, case_list);
+    saved_ready = sink_ready_pct;
+    foreach (case_list[i]) begin
+      foreach (ready_pct[k]) begin
+        sink_ready_pct = ready_pct[k];
+        set_traffic(latency[k], latency[k]);
+        run_case(case_list[i], $sformatf("context case %0d, sink ready %0d%%, dictionary latency %0d",
+                                         i, ready_pct[k], latency[k]));
+      end
+    end
+    sink_ready_pct = saved_ready;
+    default_traffic();
+  endtask
+
+  // END OF A JOB AFTER AN ERROR OR ABORT
+  // The next stream is offered right after the TLAST beat of the last one.
+  task automatic queue_next(input int at);
+    follow_at = at + 16;
+    follow_length = int'(word_at(at));
+    source_follow = 1'b1;
+  endtask
+
+  task automatic wait_for_held_last(input string purpose);
+    longint limit;
+
+    limit = cycle + 4000;
+    while (!(source_next + 16 >= source_length && !s_axis_tvalid) && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("%0d of %0d input bytes taken %s; the rest up to the held TLAST beat must be taken",
+                     source_taken, source_length, purpose));
+    end
+  endtask
+
+  task automatic wait_for_closing_offer(input string purpose);
+    longint limit;
+
+    limit = cycle + 4000;
+    do @(negedge clk); while (!(m_axis_tvalid && m_axis_tlast) && cycle < limit);
+    if (cycle >= limit) begin
+      fail($sformatf("no TLAST beat offered %s", purpose));
+    end
+  endtask
+
+  task automatic wait_for_input_done(input string purpose);
+    longint limit;
+
+    limit = cycle + 4000;
+    while (!input_done && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!input_done) begin
+      fail($sformatf("%0d of %0d input bytes taken %s; the rest up to TLAST must be taken",
+                     source_taken, job_in_length, purpose));
+    end
+  endtask
+
+  // STATUS and IRQ_STATUS alternately, back to back: the job is still busy.
+  task automatic poll_busy(input int reads, input logic [31:0] irq_bits, input string purpose);
+    logic [31:0] value;
+
+    for (int i = 0; i < reads; i++) begin
+      read_register(i % 2 == 0 ? REG_STATUS : REG_IRQ_STATUS, value);
+      if (i % 2 == 0 && !value[0]) begin
+        fail($sformatf("STATUS reads 0x%08h %s, expected BUSY", value, purpose));
+      end
+      if (i % 2 == 1 && (value & irq_bits) != 0) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h %s, expected no outcome yet", value, purpose));
+      end
+    end
+    if (irq) begin
+      fail($sformatf("irq is high %s", purpose));
+    end
+  endtask
+
+  task automatic next_job_back_to_back(input int at, input string label);
+    prepare_case(at, label, 0, 1'b1);
+    set_base(random_base(1'b0));
+    start_job();
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+  endtask
+
+  task automatic test_job_end();
+    int upstream;
+    int half;
+
+    load_cases("tests/cases/ending.hex", 0, case_list);
+    load_cases("tests/cases/traffic.hex", REGION_BYTES, probe_list);
+    if (case_list.size() < 3 || probe_list.size() < 5) begin
+      fail_now("ending.hex needs three cases and traffic.hex five");
+    end
+    set_irq_enable(32'h3);
+
+    // LIMIT ERROR WITH THE REST OF THE STREAM UPSTREAM
+    // The input TLAST beat is held back, and STATUS must stay BUSY until it is taken.
+    prepare_case(case_list[0], "job end, limit error with its TLAST beat held");
+    set_base(random_base(1'b0));
+    queue_next(probe_list[1]);
+    source_hold_last = 1'b1;
+    source_last_release = RUN_CYCLES;
+    start_job();
+    wait_for_held_last("after the error");
+    wait_cycles(64);
+    poll_busy(8, 32'h3, "while the input TLAST beat is held after an error");
+    write_register(REG_CTRL, CTRL_START, SLVERR);
+    $display("job end: the limit error's %0d input beats taken but the held TLAST beat", source_next / 16);
+    source_last_release = cycle;
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    next_job_back_to_back(probe_list[1], "job end, job after the limit error");
+
+    // WINDOW ERROR WITH THE CLOSING BEAT HELD BY THE SINK
+    prepare_case(case_list[1], "job end, window error with its closing beat held");
+    set_base(random_base(1'b0));
+    queue_next(probe_list[4]);
+    sink_hold_last = 1'b1;
+    sink_release = RUN_CYCLES;
+    start_job();
+    wait_for_closing_offer("after the window error");
+    wait_for_input_done("after the window error");
+    wait_cycles(64);
+    poll_busy(8, 32'h3, "while the closing beat is held");
+    sink_release = cycle;
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    sink_hold_last = 1'b0;
+    next_job_back_to_back(probe_list[4], "job end, job after the window error");
+
+    // ABORT IN MID-STREAM
+    prepare_case(probe_list[2], "job end, abort in mid-stream");
+    set_base(random_base(1'b0));
+    queue_next(probe_list[0]);
+    source_hold_last = 1'b1;
+    source_last_release = RUN_CYCLES;
+    start_job();
+    wait_for_traffic(1, "abort in mid-stream");
+    upstream = (source_length - source_next) / 16;
+    $display("job end: abort with %0d input beats upstream", upstream);
+    if (upstream < 40) begin
+      fail($sformatf("only %0d input beats upstream at the abort", upstream));
+    end
+    sink_may_close = 1'b1;
+    disturbed = 1'b1;
+    write_register(REG_CTRL, CTRL_ABORT);
+    wait_for_held_last("after ABORT");
+    wait_cycles(64);
+    poll_busy(8, 32'h3, "while the input TLAST beat is held after ABORT");
+    source_last_release = cycle;
+    await_end(WAIT_ABORTED);
+    expect_register(REG_STATUS, STATUS_ABORTED);
+    expect_register(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_OUT_COUNT, sink_bytes);
+    expect_register(REG_IN_COUNT, source_taken);
+    if (!sink_closed) begin
+      fail("no closing beat with TKEEP 0 and TLAST after ABORT");
+    end
+    close_job();
+    next_job_back_to_back(probe_list[0], "job end, job after the abort");
+
+    // ABORT WITH THE INPUT TLAST BEAT TAKEN AND THE OUTPUT TLAST BEAT ON OFFER
+    prepare_case(probe_list[4], "job end, abort with the output TLAST beat on offer");
+    set_base(random_base(1'b0));
+    queue_next(probe_list[3]);
+    sink_hold_last = 1'b1;
+    sink_release = RUN_CYCLES;
+    start_job();
+    do @(negedge clk); while (!(m_axis_tvalid && m_axis_tlast && input_done));
+    sink_may_close = 1'b1;
+    disturbed = 1'b1;
+    write_register(REG_CTRL, CTRL_ABORT);
+    wait_cycles(16);
+    sink_release = cycle;
+    await_end(WAIT_ABORTED);
+    sink_hold_last = 1'b0;
+    expect_register(REG_STATUS, STATUS_ABORTED);
+    expect_register(REG_IN_COUNT, job_in_length);
+    if (sink_closed || sink_bytes != sink_length) begin
+      fail($sformatf("%0d of %0d output bytes and %0d closing beats, expected the whole stream and none",
+                     sink_bytes, sink_length, sink_closed));
+    end
+    close_job();
+    next_job_back_to_back(probe_list[3], "job end, job after the abort with the output complete");
+
+    // ERRORS FOUND AFTER THE INPUT TLAST BEAT WAS TAKEN
+    prepare_case(case_list[2], "job end, format error in a stream of two beats");
+    set_base(random_base(1'b0));
+    queue_next(probe_list[4]);
+    start_job();
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    next_job_back_to_back(probe_list[4], "job end, job after the short format error");
+
+    half = int'(word_at(probe_list[0])) / 2;
+    prepare_case(probe_list[0], "job end, stream truncated by its TLAST beat", half);
+    set_base(random_base(1'b0));
+    queue_next(probe_list[1]);
+    start_job();
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    next_job_back_to_back(probe_list[1], "job end, job after the truncated stream");
+
+    // ABORT WHILE AN ERROR WAITS FOR ITS TLAST BEAT
+    // The job has already stopped on the error, which stays its outcome.
+    prepare_case(case_list[0], "job end, ABORT while an error waits for its TLAST beat");
+    set_base(random_base(1'b0));
+    source_hold_last = 1'b1;
+    source_last_release = RUN_CYCLES;
+    start_job();
+    wait_for_held_last("after the error");
+    write_register(REG_CTRL, CTRL_ABORT);
+    wait_cycles(16);
+    source_last_release = cycle;
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    run_case(probe_list[1], "job end, last job");
+    set_irq_enable(32'h0);
+  endtask
+
+  // DICTIONARY PORT ACROSS RESETS
+  task automatic both_resets(input int lite_edges);
+    lite_drive_point();
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    repeat (lite_edges) lite_drive_point();
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    irq_enable = 32'h0;
+    job_base = 32'h0;
+  endtask
+
+  task automatic dictionary_reset_pulse(input int edges);
+    @(posedge clk);
+    #(drive_delay);
+    m_axi_aresetn = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(drive_delay);
+    m_axi_aresetn = 1'b1;
+  endtask
+
+  // Lets one word through, then holds ARREADY low until a request waits.
+  task automatic hold_next_request(output logic [31:0] address, output logic [7:0] length);
+    longint limit;
+    int waiting;
+
+    limit = cycle + 6000;
+    wait_for_traffic(1, "holding ARREADY");
+    u_memory.arready_hold = 1'b1;
+    waiting = 0;
+    while (waiting < 3 && cycle < limit) begin
+      @(negedge clk);
+      waiting = m_axi_arvalid && !m_axi_arready ? waiting + 1 : 0;
+    end
+    if (waiting < 3) begin
+      fail_now("no dictionary request came to wait for ARREADY");
+    end
+    address = m_axi_araddr;
+    length = m_axi_arlen;
+  endtask
+
+  task automatic test_dict_reset();
+    int held;
+    int owed;
+    logic [31:0] address;
+    logic [7:0] length;
+
+    load_cases("tests/cases/traffic.hex", 0, case_list);
+    if (case_list.size() < 3) begin
+      fail_now("traffic.hex needs three cases");
+    end
+
+    // BOTH RESETS WITH DICTIONARY BEATS OWED
+    // The memory is not reset and answers the old bursts late, after the next
+    // job has started, so the port must still count them.
+    prepare_case(case_list[0], "both resets with dictionary beats owed");
+    set_base(random_base(1'b0));
+    set_irq_enable(32'h3);
+    set_traffic(64, 64);
+    start_job();
+    wait_for_traffic(3, "both resets");
+    disturbed = 1'b1;
+    both_resets(2);
+    u_memory.stale_release = cycle + 400;
+    close_job();
+    default_traffic();
+    owed = u_memory.stale_beats;
+    $display("both resets with %0d dictionary beats owed", owed);
+    if (owed == 0) begin
+      fail("no dictionary beat was owed at the reset");
+    end
+    prepare_case(case_list[1], "job after both resets with dictionary beats owed");
+    set_base(random_base(1'b0));
+    start_job();
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    if (u_memory.stale_beats != 0) begin
+      fail($sformatf("%0d beats owed from before the reset were never taken", u_memory.stale_beats));
+    end
+
+    // REQUEST HELD THROUGH A CORE RESET, ARREADY AFTER THE RESET
+    prepare_case(case_list[0], "core reset with a request waiting for ARREADY");
+    set_base(random_base(1'b0));
+    set_irq_enable(32'h3);
+    start_job();
+    hold_next_request(address, length);
+    held = u_memory.held_requests;
+    $display("core reset with ARADDR 0x%08h ARLEN %0d waiting", address, length);
+    disturbed = 1'b1;
+    core_reset(3);
+    close_job();
+    prepare_case(case_list[1], "job started at once after a reset with a request held");
+    start_job();
+    wait_cycles(40);
+    u_memory.arready_hold = 1'b0;
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    if (u_memory.held_requests != held + 1) begin
+      fail("the request held through the core reset was never taken by the memory");
+    end
+
+    // ARREADY WHILE THE CORE RESET IS LOW
+    prepare_case(case_list[2], "core reset with ARREADY given during the reset");
+    set_base(random_base(1'b0));
+    start_job();
+    hold_next_request(address, length);
+    held = u_memory.held_requests;
+    disturbed = 1'b1;
+    @(posedge clk);
+    #(drive_delay);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    u_memory.arready_hold = 1'b0;
+    wait_cycles(6);
+    #(drive_delay);
+    core_rst_n = 1'b1;
+    close_job();
+    if (u_memory.held_requests != held + 1) begin
+      fail("the request held through the core reset was not taken during the reset");
+    end
+    run_case(case_list[1], "job after a request was taken during a core reset");
+
+    // BOTH RESETS WITH A REQUEST HELD
+    prepare_case(case_list[1], "both resets with a request waiting for ARREADY");
+    set_base(random_base(1'b0));
+    set_irq_enable(32'h3);
+    start_job();
+    hold_next_request(address, length);
+    held = u_memory.held_requests;
+    disturbed = 1'b1;
+    both_resets(2);
+    close_job();
+    wait_cycles(30);
+    u_memory.arready_hold = 1'b0;
+    run_case(case_list[0], "job after both resets with a request held");
+    if (u_memory.held_requests != held + 1) begin
+      fail("the request held through both resets was never taken by the memory");
+    end
+
+    // M_AXI_ARESETN WITH BEATS OWED
+    // The beats owed from before a core reset are held back, so that RREADY
+    // waits for them, and the memory then forgets them in its own reset. The
+    // port must forget them too. The second pulse comes during a core reset.
+    for (int pass = 0; pass < 2; pass++) begin
+      string when;
+
+      when = "after";
+      if (pass == 1) begin
+        when = "during";
+      end
+      prepare_case(case_list[2 - pass], $sformatf("m_axi_aresetn with dictionary beats owed, %s a core reset", when));
+      set_base(random_base(1'b0));
+      set_traffic(64, 64);
+      start_job();
+      wait_for_traffic(2, "m_axi_aresetn");
+      disturbed = 1'b1;
+      @(posedge clk);
+      #(drive_delay);
+      core_rst_n = 1'b0;
+      u_memory.stale_release = RUN_CYCLES;
+      if (pass == 0) begin
+        wait_cycles(3);
+        #(drive_delay);
+        core_rst_n = 1'b1;
+        wait_cycles(8);
+        dictionary_reset_pulse(3);
+      end else begin
+        dictionary_reset_pulse(3);
+        wait_cycles(2);
+        #(drive_delay);
+        core_rst_n = 1'b1;
+      end
+      u_memory.stale_release = 0;
+      close_job();
+      default_traffic();
+      run_case(case_list[pass], "job after m_axi_aresetn cleared the beats owed");
+    end
+
+    // M_AXI_ARESETN WHILE IDLE, THEN A JOB AT ONCE
+    prepare_case(case_list[1], "job started right after m_axi_aresetn while idle");
+    set_base(random_base(1'b0));
+    dictionary_reset_pulse(2);
+    start_job();
+    await_end(WAIT_IRQ_STATUS);
+    check_outcome();
+    set_irq_enable(32'h0);
+  endtask
+
+  // STATUS AND IRQ_STATUS POLLED ACROSS THE SETTING OF DONE
+  // The TLAST output beat is released one cycle later on each pass while the
+  // reads run back to back, so that the passes cover every phase of the read
+  // strobe and of lite_clk against the cycle that sets DONE.
+  task automatic test_status_poll();
+    localparam int OFFSETS = 16;
+    localparam int READS = 16;
+    logic [31:0] value;
+    int shortest;
+    int smallest;
+    bit status_seen;
+    bit irq_status_seen;
+    bit is_status;
+
+    load_cases("tests/cases/normal.hex", 0, case_list);
+    shortest = -1;
+    smallest = 0;
+    foreach (case_list[i]) begin
+      read_case(case_list[i]);
+      if (case_outcome == 0 && case_out_length > 0 && (shortest < 0 || case_next - case_list[i] < smallest)) begin
+        shortest = i;
+        smallest = case_next - case_list[i];
+      end
+    end
+    if (shortest < 0) begin
+      fail_now("normal.hex holds no good case with output");
+    end
+
+    for (int order = 0; order < 2; order++) begin
+      string reads;
+
+      reads = "STATUS and IRQ_STATUS";
+      if (order == 1) begin
+        reads = "STATUS alone";
+      end
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        prepare_case(case_list[shortest], $sformatf("status poll, %s, DONE set %0d cycles into the reads",
+                                                    reads, offset));
+        set_base(random_base(1'b0));
+        set_irq_enable(32'h1);
+        sink_hold_last = 1'b1;
+        sink_release = RUN_CYCLES;
+        start_job();
+        do @(negedge clk); while (!(m_axis_tvalid && m_axis_tlast && input_done && u_memory.owed_beats == 0));
+        lite_drive_point();
+        @(negedge clk);
+        sink_release = cycle + 7 + offset;
+        status_seen = 1'b0;
+        irq_status_seen = 1'b0;
+        irq_watch = 1'b1;
+        for (int i = 0; i < READS; i++) begin
+          is_status = order == 1 || i % 2 == 0;
+          read_register(is_status ? REG_STATUS : REG_IRQ_STATUS, value);
+          if (is_status) begin
+            if (value == STATUS_DONE) begin
+              status_seen = 1'b1;
+            end else if (status_seen) begin
+              fail($sformatf("STATUS read %0d returned 0x%08h after an earlier read returned DONE", i, value));
+            end else if (!value[0] || (value & ~32'h3) != 0) begin
+              fail($sformatf("STATUS read %0d returned 0x%08h, expected BUSY or DONE", i, value));
+            end
+          end else begin
+            if (value[0]) begin
+              irq_status_seen = 1'b1;
+            end else if (irq_status_seen) begin
+              fail($sformatf("IRQ_STATUS read %0d lost DONE after an earlier read returned it", i));
+            end
+          end
+        end
+        if (!status_seen) begin
+          fail("no STATUS read returned DONE");
+        end
+        if (order == 0 && !irq_status_seen) begin
+          fail("no IRQ_STATUS read returned DONE");
+        end
+        irq_watch = 1'b0;
+        sink_hold_last = 1'b0;
+        check_outcome();
+      end
+      stop_on_failure();
+    end
+    set_irq_enable(32'h0);
   endtask
 
   // RUN
@@ -1988,32 +2612,39 @@ module bdec_tb;
     default_traffic();
     $display("test %s, seed %0d, stress %0d, clk period %0.3f ns", test, seed, stress, period_ns);
 
-    // Both resets low together also clear the count of owed dictionary beats.
+    // m_axi_aresetn alone clears the count of owed dictionary beats.
     core_rst_n = 1'b0;
     lite_rst_n = 1'b0;
+    m_axi_aresetn = 1'b0;
     wait_cycles(2);
     checks_on = 1'b1;
     wait_cycles(10);
     lite_drive_point();
     lite_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    m_axi_aresetn = 1'b1;
     wait_cycles(4);
     if (!u_memory.loaded) begin
       fail_now("the dictionary memory is not loaded");
     end
 
     case (test)
-      "normal":     test_group("tests/cases/normal.hex", "normal", 1'b0);
-      "limits":     test_group("tests/cases/limits.hex", "limits", 1'b0);
-      "malformed":  test_group("tests/cases/malformed.hex", "malformed", 1'b0);
-      "straddle":   test_straddle();
-      "dr4":        test_group("tests/cases/dr4.hex", "dr4", 1'b0);
-      "core_reset": test_core_reset();
-      "lite_reset": test_lite_reset();
-      "abort":      test_abort();
-      "registers":  test_registers();
-      "workload":   test_workload();
-      default:      fail_now($sformatf("unknown test '%s'", test));
+      "normal":      test_good_streams();
+      "errors":      test_errors();
+      "limits":      test_group("tests/cases/limits.hex", "limits", 1'b0);
+      "malformed":   test_group("tests/cases/malformed.hex", "malformed", 1'b0);
+      "straddle":    test_straddle();
+      "dr4":         test_group("tests/cases/dr4.hex", "dr4", 1'b0);
+      "context":     test_context();
+      "core_reset":  test_core_reset();
+      "lite_reset":  test_lite_reset();
+      "abort":       test_abort();
+      "job_end":     test_job_end();
+      "dict_reset":  test_dict_reset();
+      "registers":   test_registers();
+      "status_poll": test_status_poll();
+      "workload":    test_workload();
+      default:       fail_now($sformatf("unknown test '%s'", test));
     endcase
 
     wait_cycles(32);

@@ -1,6 +1,7 @@
 module bdec_tb_dict_memory (
   input  wire         clk,
   input  wire         core_rst_n,
+  input  wire         aresetn,           // reset of the memory and of the port's AXI state
   input  wire [31:0]  araddr,
   input  wire [7:0]   arlen,
   input  wire [2:0]   arsize,
@@ -25,6 +26,8 @@ module bdec_tb_dict_memory (
   int           latency_min = 16;        // cycles from request to first beat
   int           latency_max = 16;
   int           arready_pct = 100;
+  bit           arready_hold = 1'b0;     // ARREADY stays low while set
+  longint       stale_release = 0;       // beats of an earlier job wait for this cycle
   int           rvalid_gap_pct = 0;
   bit           requests_allowed = 1'b0;
   bit           inject_error = 1'b0;     // answer the next beat with SLVERR
@@ -52,6 +55,10 @@ module bdec_tb_dict_memory (
   bit           idle_before = 1'b0;      // nothing owed after the edge before
   logic [31:0]  last_end_address = 32'h0;
   bit           split_check_valid = 1'b0;
+  bit           held_through_reset = 1'b0;  // the request on offer was issued before a core reset
+  logic [31:0]  held_base = 32'h0;
+  int           held_requests = 0;           // requests accepted after the core reset they were held through
+  int           new_in_reset = 0;
 
   reg [8:0] dictionary [0:DICTIONARY_BYTES-1];
 
@@ -136,7 +143,7 @@ module bdec_tb_dict_memory (
   endfunction
 
   // REQUEST CHECKS
-  task automatic take_request(input logic [31:0] address, input logic [7:0] length);
+  task automatic take_request(input logic [31:0] address, input logic [7:0] length, input bit stale);
     burst_t burst;
     longint offset;
     int latency;
@@ -144,10 +151,10 @@ module bdec_tb_dict_memory (
     bit continued;
 
     bursts++;
-    if (!requests_allowed) begin
+    if (!requests_allowed && !stale) begin
       fail($sformatf("request at 0x%08h with no job running", address));
     end
-    if (stale_beats != 0) begin
+    if (stale_beats != 0 && !stale) begin
       fail($sformatf("request at 0x%08h while %0d beats of an earlier job are still owed", address, stale_beats));
     end
     if (address[3:0] != 4'h0) begin
@@ -169,9 +176,9 @@ module bdec_tb_dict_memory (
       fail($sformatf("request at 0x%08h with %0d bursts outstanding", address, outstanding_bursts));
     end
 
-    offset = longint'(address) - longint'(base);
+    offset = longint'(address) - longint'(stale ? held_base : base);
     if (offset < 0 || offset + 16 * (length + 1) > DICTIONARY_BYTES) begin
-      fail($sformatf("request at 0x%08h lies outside the dictionary at 0x%08h", address, base));
+      fail($sformatf("request at 0x%08h lies outside the dictionary at 0x%08h", address, stale ? held_base : base));
       offset = 0;
     end
 
@@ -190,16 +197,22 @@ module bdec_tb_dict_memory (
     burst.offset = offset[31:0];
     burst.beats = length + 1;
     burst.sent = 0;
-    if (holding && !continued) begin
-      release_held(cycle + 1 + latency);
+    if (stale) begin
+      burst.due = cycle + 1 + latency;
+      burst.stale = 1'b1;
+      stale_beats += length + 1;
+      split_check_valid = 1'b0;
+    end else begin
+      if (holding && !continued) begin
+        release_held(cycle + 1 + latency);
+      end
+      if (hold_first && job_bursts == 0) begin
+        holding = 1'b1;
+      end
+      job_bursts++;
+      burst.due = cycle + 1 + (holding ? hold_limit : latency);
+      burst.stale = 1'b0;
     end
-    if (hold_first && job_bursts == 0) begin
-      holding = 1'b1;
-    end
-    job_bursts++;
-
-    burst.due = cycle + 1 + (holding ? hold_limit : latency);
-    burst.stale = 1'b0;
     queue.push_back(burst);
     outstanding_bursts++;
     owed_beats += length + 1;
@@ -221,6 +234,18 @@ module bdec_tb_dict_memory (
     split_check_valid = 1'b0;
   endfunction
 
+  // The memory's own reset forgets every burst, so nothing is owed after it.
+  function automatic void reset_memory();
+    queue.delete();
+    outstanding_bursts = 0;
+    owed_beats = 0;
+    stale_beats = 0;
+    holding = 1'b0;
+    held_through_reset = 1'b0;
+    split_check_valid = 1'b0;
+    owed_zero_edge = cycle + 1;
+  endfunction
+
   // PORT PROCESS
   // Everything is sampled at the falling edge, where the values that the
   // next rising edge takes are settled, and driven just after that edge.
@@ -229,6 +254,7 @@ module bdec_tb_dict_memory (
     bit r_fire;
     bit ar_waiting;
     bit reset_sampled;
+    bit aresetn_sampled;
     logic [31:0] held_address;
     logic [7:0]  held_length;
     logic [2:0]  held_size;
@@ -241,6 +267,7 @@ module bdec_tb_dict_memory (
     rlast = 1'b0;
     ar_waiting = 1'b0;
     reset_sampled = 1'b0;
+    aresetn_sampled = 1'b1;
     held_address = 32'h0;
     held_length = 8'h0;
     held_size = 3'h0;
@@ -254,27 +281,43 @@ module bdec_tb_dict_memory (
 
       // RREADY follows the owed count one cycle late, so it must be low once
       // nothing has been owed for two edges.
-      if (core_rst_n && idle_last && idle_before && rready) begin
+      if (core_rst_n && aresetn && idle_last && idle_before && rready) begin
         fail("RREADY high with no dictionary beat owed");
       end
 
-      // ARVALID and its fields hold until ARREADY, except that a core reset withdraws them
-      if (ar_waiting && !reset_sampled) begin
+      // ARVALID and its fields hold until ARREADY, through a core reset too
+      if (ar_waiting && !aresetn_sampled) begin
         if (!arvalid) begin
           fail($sformatf("ARVALID withdrawn before ARREADY (ARADDR 0x%08h)", held_address));
         end else if (araddr != held_address || arlen != held_length || arsize != held_size || arburst != held_burst) begin
           fail($sformatf("ARADDR or ARLEN changed before ARREADY (0x%08h to 0x%08h)", held_address, araddr));
         end
       end
-      ar_waiting = arvalid && !arready;
+      if (reset_sampled && aresetn && arvalid && !ar_waiting) begin
+        new_in_reset++;
+        fail($sformatf("new request at 0x%08h while the core reset is low", araddr));
+      end
+
+      // A request held when a core reset is sampled belongs to the aborted job.
+      if (!core_rst_n && arvalid && !ar_fire && !held_through_reset) begin
+        held_through_reset = 1'b1;
+        held_base = base;
+      end
+
+      ar_waiting = arvalid && !arready && aresetn;
       held_address = araddr;
       held_length = arlen;
       held_size = arsize;
       held_burst = arburst;
       reset_sampled = !core_rst_n;
+      aresetn_sampled = !aresetn;
 
-      if (ar_fire) begin
-        take_request(araddr, arlen);
+      if (ar_fire && aresetn) begin
+        if (held_through_reset) begin
+          held_requests++;
+        end
+        take_request(araddr, arlen, held_through_reset);
+        held_through_reset = 1'b0;
       end
 
       // Bursts still owed when a core reset is sampled belong to the aborted job.
@@ -282,7 +325,9 @@ module bdec_tb_dict_memory (
         mark_stale();
       end
 
-      if (r_fire) begin
+      if (!aresetn) begin
+        reset_memory();
+      end else if (r_fire) begin
         if (queue.size() == 0) begin
           fail("beat taken with no burst outstanding");
         end else begin
@@ -319,11 +364,16 @@ module bdec_tb_dict_memory (
         release_held(queue[0].due);
       end
 
-      arready = (next_random() % 100) < arready_pct;
+      arready = (next_random() % 100) < arready_pct && !arready_hold && !aresetn_sampled;
 
-      if (rvalid && !r_fire) begin
+      if (aresetn_sampled) begin
+        rvalid = 1'b0;
+        rlast = 1'b0;
+        rresp = 2'b00;
+      end else if (rvalid && !r_fire) begin
         // hold the beat on offer
-      end else if (queue.size() != 0 && cycle + 1 >= queue[0].due && (next_random() % 100) >= rvalid_gap_pct) begin
+      end else if (queue.size() != 0 && cycle + 1 >= queue[0].due && !(queue[0].stale && cycle + 1 < stale_release)
+                   && (next_random() % 100) >= rvalid_gap_pct) begin
         rvalid = 1'b1;
         rdata = line_at(queue[0].offset + 16 * queue[0].sent);
         rlast = queue[0].sent + 1 == queue[0].beats;

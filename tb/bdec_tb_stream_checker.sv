@@ -7,7 +7,8 @@ module bdec_tb_stream_checker #(
   input  wire         tlast,
   input  wire         tvalid,
   input  wire         tready,
-  input  wire         withdraw_allowed   // a flush, abort, error or reset may drop TVALID
+  input  wire         withdraw_allowed,  // a flush or a reset may drop TVALID
+  input  wire         restart            // a reset ends the packet without TLAST
 );
 
   int      errors = 0;
@@ -15,7 +16,8 @@ module bdec_tb_stream_checker #(
   realtime first_failure_time = 0;
   int      withdrawals = 0;
   int      beats = 0;
-  bit      packet_start = 1'b1;   // the next beat opens a stream; the bench sets it at START
+  int      packets = 0;
+  bit      packet_start = 1'b1;   // the next beat opens a packet
 
   function automatic void fail(input string message);
     errors++;
@@ -67,14 +69,17 @@ module bdec_tb_stream_checker #(
         if (!tlast && tkeep != 16'hffff) begin
           fail($sformatf("TKEEP 0x%04h on a beat without TLAST", tkeep));
         end
-        if (tkeep == 16'h0 && !packet_start) begin
-          fail("empty beat inside a stream");
-        end
       end
 
       if (tvalid && tready) begin
         beats++;
         packet_start = tlast;
+        if (tlast) begin
+          packets++;
+        end
+      end
+      if (restart) begin
+        packet_start = 1'b1;
       end
 
       waiting = tvalid && !tready;

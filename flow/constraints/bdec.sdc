@@ -107,7 +107,7 @@ if {$sdc_mode eq "shift"} {
     [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}] 600
 
   # Dictionary requests
-  port_budget $core_outside [get_ports m_axi_arready] \
+  port_budget $core_outside [get_ports {m_axi_arready m_axi_aresetn}] \
     [get_ports {m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_arvalid}] 625
 
   # Dictionary data

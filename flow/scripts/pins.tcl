@@ -55,7 +55,7 @@ place_edge west M4 $west [expr {0.05 * $die_height}] [expr {0.95 * $die_height}]
 # their places when the outline is narrowed.
 
 # NORTH: dictionary port above the copy engine
-set north [ports_matching {m_axi_arvalid m_axi_arready m_axi_araddr* m_axi_arlen* m_axi_arsize*
+set north [ports_matching {m_axi_aresetn m_axi_arvalid m_axi_arready m_axi_araddr* m_axi_arlen* m_axi_arsize*
   m_axi_arburst* m_axi_rvalid m_axi_rready m_axi_rlast m_axi_rresp* m_axi_rdata*}]
 place_edge north M5 $north [expr {0.56 * $die_width}] [expr {0.77 * $die_width}]
 

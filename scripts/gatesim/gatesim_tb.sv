@@ -16,6 +16,7 @@ module gatesim_tb;
   reg          lite_clk_en = 1'b0;
   reg          core_rst_n = 1'b0;
   reg          lite_rst_n = 1'b0;
+  reg          m_axi_aresetn = 1'b0;
   reg  [127:0] s_axis_tdata = 128'd0;
   reg  [11:0]  s_axil_awaddr = 12'd0;
   reg          s_axil_awvalid = 1'b0;
@@ -75,6 +76,7 @@ module gatesim_tb;
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (1'b1),
+    .m_axi_aresetn  (m_axi_aresetn),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_arsize   (m_axi_arsize),
@@ -298,6 +300,7 @@ module gatesim_tb;
         #0.2;
         if (core_edges == CORE_RESET_CYCLES) begin
           core_rst_n = 1'b1;
+          m_axi_aresetn = 1'b1;
         end
         if (lite_edges == LITE_RESET_CYCLES) begin
           lite_rst_n = 1'b1;

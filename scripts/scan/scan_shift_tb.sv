@@ -38,6 +38,7 @@ module scan_shift_tb;
     .m_axis_tlast   (),
     .m_axis_tvalid  (),
     .m_axis_tready  (1'b0),
+    .m_axi_aresetn  (1'b0),
     .m_axi_araddr   (),
     .m_axi_arlen    (),
     .m_axi_arsize   (),

@@ -8,6 +8,7 @@ module xcheck_tb;
   reg          clk = 1'b0;
   reg          core_rst_n = 1'b0;
   reg          lite_rst_n = 1'b0;
+  reg          m_axi_aresetn = 1'b0;
   reg          lite_clk_en = 1'b0;
   integer      cycle = 0;
   integer      failures = 0;
@@ -57,6 +58,7 @@ module xcheck_tb;
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (1'b1),
+    .m_axi_aresetn  (m_axi_aresetn),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_arsize   (m_axi_arsize),
@@ -133,6 +135,7 @@ module xcheck_tb;
     end
     core_rst_n = 1'b1;
     lite_rst_n = 1'b1;
+    m_axi_aresetn = 1'b1;
 
     fork
       check_outputs;
