@@ -34,7 +34,7 @@ GLOBAL_PLACE_FILES := flow/config.mk flow/scripts/post_global_place.tcl flow/scr
 PLACE_FILES := flow/scripts/post_place.tcl
 CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/clock_split.tcl flow/scripts/clock_route.tcl
-GRT_FILES :=
+GRT_FILES := flow/scripts/clock_grt.tcl
 ROUTE_FILES :=
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 

@@ -29,6 +29,15 @@ export SLEW_MARGIN = 20
 
 # ROUTING
 
+# After the routing stage's own global route and repair, the tree is
+# balanced once more on that route, which detailed routing follows, and hold
+# is repaired again on it (clock_grt.tcl). That repair keeps 20 ps of hold
+# margin where the earlier stages keep 10, because the misses after
+# extraction in run signoff-3 reached 17.4 ps at FF on paths that the global
+# route's repair had left at +10 ps or more.
+export POST_GLOBAL_ROUTE_TCL = $(BDEC_FLOW)/scripts/clock_grt.tcl
+export BDEC_ROUTE_HOLD_MARGIN = 20
+
 # M8 and M9 carry the grid; signals stay on M2 to M7 (flow/config.mk).
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis (PSM-0021).

@@ -4,7 +4,8 @@
 #   scripts/signoff.sh WORK_DIR        (make signoff)
 #
 # 1. Clones the commit at HEAD into WORK_DIR/src: committed files only, with
-#    a build folder of its own.
+#    a build folder of its own. A clone of the same commit is kept, and its
+#    build resumes.
 # 2. Builds there from the RTL to the GDS (make final) at NUM_CORES threads.
 # 3. Runs the sign-off command on the result: signoff run signoff/bdec.toml,
 #    every check, in both modes of the configuration (func and shift). The
@@ -51,9 +52,16 @@ if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
 fi
 echo "sign-off of commit $commit, $cores threads, started $(date -u +%FT%TZ)" | tee -a "$summary"
 
-rm -rf "$work/src"
-git clone --quiet --no-local --no-hardlinks "$root" "$work/src" || { echo "clone failed"; exit 2; }
-git -C "$work/src" checkout --quiet "$commit" || { echo "checkout failed"; exit 2; }
+# A clone of the same commit with no local change is built on where it
+# stopped, since each flow stage reruns only when its inputs' contents change.
+if [ -d "$work/src/.git" ] && [ "$(git -C "$work/src" rev-parse HEAD 2>/dev/null)" = "$commit" ] &&
+  [ -z "$(git -C "$work/src" status --porcelain --untracked-files=no)" ]; then
+  echo "resuming the build in $work/src" | tee -a "$summary"
+else
+  rm -rf "$work/src"
+  git clone --quiet --no-local --no-hardlinks "$root" "$work/src" || { echo "clone failed"; exit 2; }
+  git -C "$work/src" checkout --quiet "$commit" || { echo "checkout failed"; exit 2; }
+fi
 cd "$work/src"
 
 step dictionary make dictionary

@@ -1,0 +1,43 @@
+# After the routing stage's global route, repair and antenna pass: the tree
+# balanced once more, on this stage's own route, which detailed routing
+# follows, then hold repaired again on the same route.
+#
+# The routing stage routes again from scratch, and on its route the tree
+# that clock_route.tcl balanced to 27.1 ps spread 63.7 ps at SS (run
+# clock-2), so balancing runs again here, delays only, toward the same
+# percentile.
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+set ::clock_balance::parasitics global_routing
+set ::clock_balance::prefix clock_balance_route
+::clock_balance::run_routed $::env(REPORTS_DIR)/clock_balance_route.rpt $::env(BDEC_CLOCK_PERCENTILE)
+
+# Port budgets again, against the balanced tree's mean arrival.
+read_sdc $::env(BDEC_SDC)
+set_propagated_clock [all_clocks]
+
+# Balancing edits the database directly, which leaves nets in the
+# estimator's invalid set, and a global-route estimate does not empty that
+# set. A placement estimate does, so it runs first; without it the hold
+# repair stops on EST-0104 (runs clock-1 and clock-3).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+set ::env(HOLD_SLACK_MARGIN) $::env(BDEC_ROUTE_HOLD_MARGIN)
+repair_timing_helper -hold
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_grt.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
+report_worst_slack -max
+report_worst_slack -min
