@@ -37,7 +37,72 @@ after it ran with no error::
 That repair keeps 20 ps of hold margin where the earlier stages keep 10,
 because signoff-3 lost up to 27.4 ps of hold between the global route and
 extraction (-17.4 ps at FF on paths repaired to +10 ps). With 20 ps, 4,593
-endpoints were under the margin, mostly scan inputs, and the repair adds
-buffers at about one an endpoint. The database is then routed, finished and
-signed off in the same folder, so that the margin's effect after extraction
-can be read.
+endpoints were under the margin, mostly scan inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Worst hold (ps)
+     - Time
+   * - After the stage's own repair (10 ps margin)
+     - 74,134
+     - +10.3
+     - 930 s
+   * - After balancing (178 buffers)
+     - 74,312
+     - -1.3
+     - about 6 min
+   * - After the 20 ps repair (4,631 buffers)
+     - 78,943
+     - +16.1, one SRAM address input held at +10.8
+     - 4,270 s, one thread
+   * - After its legalization and incremental route
+     - 78,943
+     - -14.4 at FF
+     -
+
+The repair's cost is high: 71 minutes on one thread and 6% more cells. Its
+own report ends with ``Inserted 8 hold buffers`` although the cell count
+rose by 4,631, so that line counts only the repair's last pass.
+
+The last row is a separate session on the written ``5_1_grt.odb``
+(``load_design``, then a global-route estimate). Four scan inputs miss, all
+in ``u_symbol_decoder``::
+
+    u_symbol_decoder/code_index[6]$_DFFE_PP_/SI  -14.37 (VIOLATED)
+    u_symbol_decoder/code_index[5]$_DFFE_PP_/SI  -13.48 (VIOLATED)
+    u_symbol_decoder/code_index[2]$_DFFE_PP_/SI   -9.74 (VIOLATED)
+    u_symbol_decoder/code_index[0]$_DFFE_PP_/SI   -0.34 (VIOLATED)
+    u_lsym1/u_macro/wd_in[126]                    15.14 (MET)
+
+On the worst one the capture clock arrives at 433.2 ps against 327.8 ps at
+the launching ``direct_symbol[6]``, 71.6 ps apart after 33.8 ps of
+reconvergence credit. The repair had left these endpoints above 16 ps, so
+the legalization after it and the incremental route of the nets it moved
+shifted that leaf's clock by about 30 ps. Balancing and repair that end
+with an incremental route that touches clock nets are measured on a tree
+that is not the one that goes to detailed routing.
+
+On the written database the clock skew at SS is 71.5 ps over 8,343 clock
+pins of both clocks (``make target_skew_slow`` with
+``TARGET_GLOBAL_ROUTE``), from 607.9 ps at
+``u_copy_engine.u_line_buffer.slot_data[1][122]`` to 679.5 ps at
+``u_symbol_decoder/code_index[2]``. The same measure on the stage's database
+without this hook gave 63.7 ps (run clock-2, 588.5 to 652.3 ps). Balancing
+raised the early end by 19 ps as intended, and the late end moved 27 ps
+later on the ``code_index`` leaf, after balancing.
+
+Decided
+-------
+
+* The cause of EST-0104 is known and removed; balancing on the routing
+  stage's route stays in the flow.
+* The 20 ps hold repair on the global route is too slow for what it buys:
+  the misses that matter come from clock nets that move after it. The next
+  step is to keep the clock nets fixed from balancing on (route them once
+  and leave them out of later incremental routes), so that the tree that is
+  balanced and the one that reaches detailed routing are the same. Until
+  then the margin stays at 20 ps in the committed flow, so that the clean
+  build of the frozen RTL started in this session matches it.
