@@ -283,7 +283,7 @@ Area is the standard-cell area without taps, as placed.
      - not counted
      - not counted
    * - `rtl-2 <rtl-2.rst>`_
-     - Synthesis and floorplan of e48a77b with no register merged into a table; sign-off's rtl check on that netlist passes
+     - Synthesis and floorplan of e48a77b with no register merged into a table; sign-off's rtl check passes on that netlist and on the placed netlist of the frozen RTL (685096f)
      - not timed
      - not timed
      - not timed

@@ -66,3 +66,20 @@ the floorplan's netlist, which has the scan flops but no chains yet::
 The pending row for ``rtl`` is removed. The check ran on the floorplan's
 netlist, not on a final one; the next clean build gives the final netlist's
 figure.
+
+Frozen RTL
+----------
+
+The same check on the placed database of the clean build of the frozen RTL
+(commit 685096f, ``build/release/r7``, ``3_place.odb``: scan chains
+stitched, cells resized and buffered by placement's repair)::
+
+    PASS  rtl          7 of 7 items passed, 795 s
+            note: not a full proof: 27 of 27112 compare points rest on 20000 random cycles
+                  (u_command_decoder.ctx_mark_p1[7], u_command_decoder.ctx_mark_p2[7], u_command_decoder.word_p1[7] and 24 more)
+
+On the same netlist (``3_3_scan.v``) the project's own scan shift
+simulation passes all 16 chains (8,266 flops) and the gate-level reset run
+passes from all-zeros, all-ones and random starts, with ``m_axi_aresetn``
+asserted at power-up.
+
