@@ -292,7 +292,7 @@ Area is the standard-cell area without taps, as placed.
      - 8,265 flip-flops
      - not counted
    * - `clock-4 <clock-4.rst>`_
-     - Build of 29b9902 from its tree stage through the routing stage's global route with balancing and a 20 ps hold repair on that route (commit 685096f); detailed routing not finished in the session
+     - Build of 29b9902 from its tree stage through the routing stage's global route with balancing and a 20 ps hold repair on that route (commit 685096f); detailed routing stopped in its third iteration
      - +38.9 (global route)
      - not read
      - -14.4 at FF (global route, after the repair's incremental route)

@@ -94,6 +94,33 @@ without this hook gave 63.7 ps (run clock-2, 588.5 to 652.3 ps). Balancing
 raised the early end by 19 ps as intended, and the late end moved 27 ps
 later on the ``code_index`` leaf, after balancing.
 
+Detailed routing
+----------------
+
+The database went on to detailed routing at 12 threads, beside up to 3
+threads of other runs. Each iteration took longer than in signoff-3, with
+about 4,800 more cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - clock-4
+     - signoff-3
+   * - 0
+     - 33,164 violations, 56 min
+     - 33,202, 32 min
+   * - 1
+     - 5,922, 55 min
+     - 5,877, 37 min
+   * - 2
+     - stopped at 40% (5,583)
+     - 4,326, 20 min
+
+It was stopped in iteration 2, because it could not finish and be signed
+off within the session. Peak memory was 37.0 GB. Nothing after the global
+route is measured in this run.
+
 Decided
 -------
 
