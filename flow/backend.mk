@@ -31,12 +31,12 @@ export SLEW_MARGIN = 20
 
 # After the routing stage's own global route and repair, the tree is
 # balanced once more on that route, which detailed routing follows, and hold
-# is repaired again on it (clock_grt.tcl). That repair keeps 20 ps of hold
-# margin where the earlier stages keep 10, because the misses after
-# extraction in run signoff-3 reached 17.4 ps at FF on paths that the global
-# route's repair had left at +10 ps or more.
+# is repaired again on it with the clock cells held in place
+# (clock_grt.tcl). A 20 ps hold margin there cost 4,631 buffers and 71
+# minutes and was undone by the clock moving after it (run clock-4); with the
+# clock held, 10 ps gave +10.0 ps on the written route with 321 buffers
+# (run clock-5).
 export POST_GLOBAL_ROUTE_TCL = $(BDEC_FLOW)/scripts/clock_grt.tcl
-export BDEC_ROUTE_HOLD_MARGIN = 20
 
 # M8 and M9 carry the grid; signals stay on M2 to M7 (flow/config.mk).
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -300,3 +300,12 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - 78,943
      - not counted
+   * - `clock-5 <clock-5.rst>`_
+     - Frozen RTL (685096f) from its tree stage through the routing stage's global route, clock cells held through the last hold repair
+     - +39.9 (global route)
+     - not read
+     - +10.0 at FF (global route)
+     - 0 (global route)
+     - not routed
+     - 76,599
+     - not counted

@@ -30,7 +30,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
-set ::env(HOLD_SLACK_MARGIN) $::env(BDEC_ROUTE_HOLD_MARGIN)
+# Every cell on a clock net is held in place through the repair's
+# legalization, so that the incremental route after it leaves the clock
+# nets as balanced. Without this, legalization moved sinks and the route
+# put one leaf 27 ps late (run clock-4).
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "clock_grt: [llength $held] clock cells and sinks held in place"
+
 repair_timing_helper -hold
 
 global_route -start_incremental
@@ -38,6 +56,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_grt.rpt
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 report_worst_slack -max
 report_worst_slack -min
