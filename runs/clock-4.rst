@@ -130,6 +130,6 @@ Decided
   the misses that matter come from clock nets that move after it. The next
   step is to keep the clock nets fixed from balancing on (route them once
   and leave them out of later incremental routes), so that the tree that is
-  balanced and the one that reaches detailed routing are the same. Until
-  then the margin stays at 20 ps in the committed flow, so that the clean
-  build of the frozen RTL started in this session matches it.
+  balanced and the one that reaches detailed routing are the same. Run
+  clock-5 does so by holding the clock cells in place, and the margin goes
+  back to 10 ps.
