@@ -22,10 +22,14 @@ export BDEC_CLOCK_PERCENTILE = 95
 # buffered high-fanout nets rose to 425 ps against the 320 ps slew limit.
 # Hold lost up to 29 ps, but on 34 scan inputs only, and a 30 ps margin made
 # the tree stage repair 9,594 endpoints where 10 ps repairs 1,864, so hold
-# keeps 10 ps.
+# keeps 10 ps. Slew: on signoff-4's routed layout the one net over the limit
+# (55 loads along 71 um of M3 in the symbol decoder) read 243 and 254 ps at
+# the slow and fast corners on the routing stage's global route, and 330 and
+# 353 ps once extracted, 1.36 and 1.39 times as much, where a 20% margin
+# allows 1.25 (run slew-1). 30% allows 1.43.
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # ROUTING
 
