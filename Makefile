@@ -28,7 +28,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # and is rewritten only when that checksum changes.
 
 SYNTH_FILES := $(RTL) flow/config.mk flow/constraints/bdec.sdc flow/scripts/synth_canonicalize.tcl
-FLOORPLAN_FILES := flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
+# The repair margins in flow/backend.mk act from the floorplan's timing
+# repair on, so they count from there.
+FLOORPLAN_FILES := flow/backend.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_FILES := flow/config.mk flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 PLACE_FILES := flow/scripts/post_place.tcl
@@ -37,6 +39,7 @@ CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl 
 	flow/scripts/clock_split.tcl flow/scripts/clock_route.tcl
 GRT_FILES := flow/scripts/clock_grt.tcl
 ROUTE_FILES :=
+ECO_FILES := flow/scripts/eco.tcl
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 
 # The stamps go to $(STAMPS) unless a third argument names another folder.
@@ -71,7 +74,10 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,route,$< $(ROUTE_FILES))
 
-$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call stamp,eco,$< $(ECO_FILES))
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,$< $(FINAL_FILES))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -104,16 +110,26 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+# The ECO stage (flow/scripts/eco.tcl) reads the routed database as the
+# routing stage left it (5_route_pre_eco.odb), extracts it as sign-off does,
+# repairs what misses on that extraction, routes again only the nets that it
+# touched, and writes 5_route.odb, unchanged where nothing misses.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
 
-.PHONY: synth floorplan global_place place cts grt route final
+.PHONY: synth floorplan global_place place cts grt route eco final
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -173,7 +189,10 @@ $(NARROW_STAMPS)/grt.sum: $(NARROW_STAMPS)/cts.sum FORCE
 $(NARROW_STAMPS)/route.sum: $(NARROW_STAMPS)/grt.sum FORCE
 	$(call stamp,route,$< $(ROUTE_FILES),$(NARROW_STAMPS))
 
-$(NARROW_STAMPS)/final.sum: $(NARROW_STAMPS)/route.sum FORCE
+$(NARROW_STAMPS)/eco.sum: $(NARROW_STAMPS)/route.sum FORCE
+	$(call stamp,eco,$< $(ECO_FILES),$(NARROW_STAMPS))
+
+$(NARROW_STAMPS)/final.sum: $(NARROW_STAMPS)/eco.sum FORCE
 	$(call stamp,final,$< $(FINAL_FILES),$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/strip.done: $(NARROW_STAMPS)/strip.sum
@@ -204,14 +223,19 @@ $(NARROW_STAMPS)/grt.done: $(NARROW_STAMPS)/grt.sum $(NARROW_STAMPS)/cts.done
 
 $(NARROW_STAMPS)/route.done: $(NARROW_STAMPS)/route.sum $(NARROW_STAMPS)/grt.done
 	$(NARROW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(NARROW_RESULTS)/5_route.odb $(NARROW_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-$(NARROW_STAMPS)/final.done: $(NARROW_STAMPS)/final.sum $(NARROW_STAMPS)/route.done
+$(NARROW_STAMPS)/eco.done: $(NARROW_STAMPS)/eco.sum $(NARROW_STAMPS)/route.done
+	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(NARROW_STAMPS)/final.done: $(NARROW_STAMPS)/final.sum $(NARROW_STAMPS)/eco.done
 	$(NARROW_ORFS) do-finish
 	$(NARROW_ORFS) do-gds
 	touch $@
 
-.PHONY: narrow_strip narrow_floorplan narrow_global_place narrow_place narrow_cts narrow_grt narrow_route narrow_final
+.PHONY: narrow_strip narrow_floorplan narrow_global_place narrow_place narrow_cts narrow_grt narrow_route narrow_eco narrow_final
 narrow_strip: $(NARROW_STAMPS)/strip.done
 narrow_floorplan: $(NARROW_STAMPS)/floorplan.done
 narrow_global_place: $(NARROW_STAMPS)/global_place.done
@@ -219,6 +243,7 @@ narrow_place: $(NARROW_STAMPS)/place.done
 narrow_cts: $(NARROW_STAMPS)/cts.done
 narrow_grt: $(NARROW_STAMPS)/grt.done
 narrow_route: $(NARROW_STAMPS)/route.done
+narrow_eco: $(NARROW_STAMPS)/eco.done
 narrow_final: $(NARROW_STAMPS)/final.done
 
 # Sign-off's [power] sources for the narrowed floorplan
@@ -265,17 +290,6 @@ KEPT_NARROW_ODB ?= $(NARROW_RESULTS)/6_final.odb
 kept_pins:
 	KEPT_BASE_ODB=$(KEPT_BASE_ODB) KEPT_NARROW_ODB=$(KEPT_NARROW_ODB) \
 	  openroad -no_init -no_splash -exit scripts/kept_pins.tcl
-
-# ECO
-# A timing ECO on the routed database (flow/scripts/eco.tcl), which writes
-# 5_route.odb again for make final. It is not part of make signoff: its
-# detailed route ran out of memory on this machine (run eco-2).
-$(RESULTS)/5_route_pre_eco.odb: $(STAMPS)/route.done
-	cp $(RESULTS)/5_route.odb $@
-
-.PHONY: eco
-eco: $(RESULTS)/5_route_pre_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # CHECKS
 

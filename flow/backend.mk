@@ -1,5 +1,6 @@
-# Flow settings from the clock tree on. flow/config.mk includes this file;
-# the Makefile's stamps count it in the clock-tree stage and not before.
+# Flow settings from the clock tree on, and the repair margins, which act from
+# the floorplan's timing repair on. flow/config.mk includes this file; the
+# Makefile's stamps count it from the floorplan stage.
 
 # CLOCK TREE
 

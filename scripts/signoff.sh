@@ -64,9 +64,17 @@ echo "sign-off of commit $commit, $cores threads, started $(date -u +%FT%TZ)" | 
 # stopped, since each flow stage reruns only when its inputs' contents change.
 # The run's own record in runs/signoff.csv does not count as a change, or a
 # run stopped after either sign-off would rebuild from the start.
+# A clone of another commit is moved to this one and built on too: its stages
+# rerun where the contents of their inputs differ, which the summary names as
+# a resumed build with the commit it started from.
 if [ -d "$work/src/.git" ] && [ "$(git -C "$work/src" rev-parse HEAD 2>/dev/null)" = "$commit" ] &&
   [ -z "$(git -C "$work/src" status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv')" ]; then
   echo "resuming the build in $work/src" | tee -a "$summary"
+elif [ -d "$work/src/.git" ] && [ -d "$work/src/build/flow" ] &&
+  previous=$(git -C "$work/src" rev-parse HEAD 2>/dev/null) &&
+  git -C "$work/src" fetch --quiet "$root" "$commit" &&
+  git -C "$work/src" checkout --quiet --force "$commit"; then
+  echo "resuming the build in $work/src, begun at commit $previous; stages whose inputs changed since are built again" | tee -a "$summary"
 else
   rm -rf "$work/src"
   git clone --quiet --no-local --no-hardlinks "$root" "$work/src" || { echo "clone failed"; exit 2; }

@@ -17,6 +17,10 @@ set_placement_padding -global \
 
 set ::clock_balance::parasitics global_routing
 set ::clock_balance::prefix clock_balance_route
+# The incremental routes between balancing rounds feed only the estimate; the
+# route that detailed routing follows is the last one below, which must end
+# without overflow (run route-2).
+set ::clock_balance::route_args -allow_congestion
 ::clock_balance::run_routed $::env(REPORTS_DIR)/clock_balance_route.rpt $::env(BDEC_CLOCK_PERCENTILE)
 
 # Port budgets again, against the balanced tree's mean arrival.
@@ -53,7 +57,15 @@ repair_timing_helper -hold
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_grt.rpt
+# Where the incremental route cannot clear an overflow that a whole route
+# clears in its extra iterations (GRT-0116 near the history SRAMs' read pins,
+# run route-2), every net is routed again, and that route must end clean.
+if {[catch {global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_grt.rpt} message]} {
+  puts "clock_grt: the incremental route ended with congestion ($message); routing every net again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_grt_full.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 

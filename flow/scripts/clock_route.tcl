@@ -35,6 +35,12 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_route.
 
 set ::clock_balance::parasitics global_routing
 set ::clock_balance::prefix clock_balance_grt
+# The incremental routes between rounds only feed the estimate, and the
+# routing stage routes every net again from scratch. On the frozen RTL's
+# second placement the first incremental route after a round stopped on
+# GRT-0116 (overflow 1 on capacity 6 between the history SRAMs' read pins),
+# where the whole route had cleared it in 13 extra iterations (run route-2).
+set ::clock_balance::route_args -allow_congestion
 ::clock_balance::run_routed $::env(REPORTS_DIR)/clock_balance_routed.rpt $::env(BDEC_CLOCK_PERCENTILE)
 
 # Port budgets again, against the balanced tree's mean arrival.

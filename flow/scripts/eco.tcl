@@ -27,6 +27,20 @@ proc extract {spef} {
   }
 }
 
+# With BDEC_ECO_SPEF_DIR set to a sign-off run's parasitics folder, the
+# repair reads sign-off's own extraction of this layout (SS.spef for the slow
+# corner, FF.spef for the fast one), so that it sees the misses that sign-off
+# reported. The layout after the ECO is judged on the flow's extraction.
+proc read_signoff_spef {dir} {
+  foreach {corner name} {slow SS fast FF} {
+    set file [file join $dir $name.spef]
+    if {![file exists $file]} {
+      error "eco: $file is missing"
+    }
+    read_spef -corner $corner $file
+  }
+}
+
 # Setup at SS, hold at FF, in ps
 proc report_eco {stage} {
   set setup [sta::worst_slack_cmd max]
@@ -41,7 +55,11 @@ proc report_eco {stage} {
   return [list $setup $hold $slews]
 }
 
-extract $spef
+if {[info exists ::env(BDEC_ECO_SPEF_DIR)] && $::env(BDEC_ECO_SPEF_DIR) ne ""} {
+  read_signoff_spef $::env(BDEC_ECO_SPEF_DIR)
+} else {
+  extract $spef
+}
 lassign [report_eco before] setup hold slews
 
 if {$setup >= 0 && $hold >= $hold_margin * 1e-12 && $slews == 0} {
@@ -63,6 +81,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The guides of a routed net no longer reach every pin (RSZ-0074), so setup
 # is repaired by sizing and pin swaps only.
+# Slew and capacitance misses: buffering on the parasitics read above
+# (EST-0027 warns that they came from a file; the repair serves).
+if {$slews > 0} {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
 if {$setup < 0} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -verbose
 }
@@ -107,6 +130,101 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+
+# Nets whose wires on M1, V1, M2 or V2 cross a cell that the ECO placed,
+# resized or moved. Their wires would short the new pins or take the tracks
+# over them, so they are routed again too. Without this the first pass of the
+# detailed route left 1,137 violations on signoff-4's layout (run eco-3).
+proc low_wire_nets_over {block boxes touched} {
+  set tech [ord::get_db_tech]
+  set low {}
+  foreach name {M1 V1 M2 V2} {
+    lappend low [$tech findLayer $name]
+  }
+  # The cells' boxes in 5 um buckets
+  set step 5000
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+        dict lappend grid $gx,$gy $box
+      }
+    }
+  }
+  set found [dict create]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $itr begin $wire
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
+            continue
+          }
+        } elseif {[$shape getTechLayer] ni $low} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set gx [expr {$sx0 / $step}]} {!$hit && $gx <= $sx1 / $step} {incr gx} {
+          for {set gy [expr {$sy0 / $step}]} {!$hit && $gy <= $sy1 / $step} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} {
+              continue
+            }
+            foreach box [dict get $grid $gx,$gy] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  set box [$inst getBBox]
+  # 0.1 um around the cell, for spacing to its pins
+  lappend boxes [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] \
+    [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+}
+set crossing [low_wire_nets_over $block $boxes $touched]
+puts "eco: [llength $boxes] cells placed, resized or moved; [dict size $crossing] more nets cross them below M3"
+dict for {name net} $crossing {
+  dict set touched $name $net
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
