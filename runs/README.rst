@@ -390,3 +390,39 @@ Area is the standard-cell area without taps, as placed.
      - 0 (detailed route); deck passes
      - 76,599
      - 10,021
+   * - `slew-1 <slew-1.rst>`_
+     - signoff-4's slew miss and setup loss read against its global route
+     - +4.3 (extracted, SS)
+     - 0
+     - not read
+     - 0 (global route)
+     - not routed again
+     - not counted
+     - not counted
+   * - `route-2 <route-2.rst>`_
+     - Clean build of 7917c2f stopped in the tree stage's balancing route (GRT-0116); the clean build of eceecb9 through the routing stage's global route
+     - +34.4 (global route, eceecb9)
+     - not read
+     - +9.93 (global route, FF, eceecb9)
+     - 0 (global route)
+     - not routed
+     - not counted
+     - not counted
+   * - `eco-3 <eco-3.rst>`_
+     - ECO on signoff-4's routed database: two iterations of its detailed route (1,137 then 211 violations), then the crossing nets, stopped at 20%
+     - +4.3 (extracted, before)
+     - 0 (before)
+     - -33.0 at FF (extracted, flow mode, before)
+     - not read
+     - 211 after iteration 1
+     - not counted
+     - not counted
+   * - `skew-2 <skew-2.rst>`_
+     - A tree buffer for the far loads of a tree net, on eceecb9's tree stage (not kept)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not counted
+     - not counted
