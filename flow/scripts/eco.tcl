@@ -62,7 +62,14 @@ if {[info exists ::env(BDEC_ECO_SPEF_DIR)] && $::env(BDEC_ECO_SPEF_DIR) ne ""} {
 }
 lassign [report_eco before] setup hold slews
 
-if {$setup >= 0 && $hold >= $hold_margin * 1e-12 && $slews == 0} {
+# The extraction is sign-off's own method, and the flow's one mode times scan
+# hops against functional paths too: on signoff-4's layout it read the same
+# setup as sign-off and hold 8.7 ps below sign-off's worst mode (run eco-3).
+# So where nothing misses here the stage leaves the layout alone, and
+# sign-off judges it; each of the stage's detailed routes visits the whole
+# die (45 minutes an iteration at 6 threads in run eco-3). Once it repairs
+# anything, hold is repaired to the flow's 10 ps margin.
+if {$setup >= 0 && $hold >= 0 && $slews == 0} {
   puts "eco: nothing to repair, the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
