@@ -160,13 +160,15 @@ NARROW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NARROW_BASE_FLOORPLAN_ODB=$(abspath $(NARROW_BASE_FLOORPLAN_ODB)) \
 	NARROW_OUTLINE=$(abspath $(NARROW_RESULTS))/outline.mk \
 	NARROW_PINS=$(abspath $(NARROW_RESULTS))/base_pins.txt \
+	NARROW_PLACES=$(abspath $(NARROW_RESULTS))/base_places.txt \
 	$(FLOW_ARGS)
 
 NARROW_STRIP_FILES := flow/config.mk flow/narrow.mk flow/constraints/bdec.sdc flow/scripts/narrow_strip.tcl \
 	flow/scripts/narrow_names.tcl \
 	$(NARROW_BASE_ODB) $(NARROW_BASE_FLOORPLAN_ODB)
 NARROW_FLOORPLAN_FILES := $(FLOORPLAN_FILES) flow/scripts/narrow_pins.tcl flow/scripts/narrow_macro_place.tcl
-NARROW_GLOBAL_PLACE_FILES := flow/config.mk flow/narrow.mk flow/scripts/narrow_global_place.tcl
+NARROW_GLOBAL_PLACE_FILES := flow/config.mk flow/narrow.mk flow/scripts/narrow_global_place.tcl \
+	flow/scripts/narrow_place_gp.tcl flow/scripts/narrow_seed_place.tcl
 
 $(NARROW_STAMPS)/strip.sum: FORCE
 	$(call stamp,strip,$(NARROW_STRIP_FILES),$(NARROW_STAMPS))
@@ -205,7 +207,8 @@ $(NARROW_STAMPS)/floorplan.done: $(NARROW_STAMPS)/floorplan.sum $(NARROW_STAMPS)
 	touch $@
 
 $(NARROW_STAMPS)/global_place.done: $(NARROW_STAMPS)/global_place.sum $(NARROW_STAMPS)/floorplan.done
-	$(NARROW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(NARROW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/narrow_place_gp.tcl RUN_LOG_NAME_STEM=3_3_place_gp
 	touch $@
 
 $(NARROW_STAMPS)/place.done: $(NARROW_STAMPS)/place.sum $(NARROW_STAMPS)/global_place.done

@@ -26,6 +26,12 @@ export FOOTPRINT_TCL = $(BDEC_FLOW)/scripts/narrow_pins.tcl
 
 # PLACEMENT
 
+# Global placement starts from the base's places: cells inside the narrowed
+# core are held there while the cells of the removed strip are placed among
+# them (flow/scripts/narrow_place_gp.tcl, which the Makefile runs in place
+# of the flow's own step). Placed afresh, the narrowed block's half-perimeter
+# wirelength was 17% above the base's and the global route's clock leaves
+# spread over 231 ps (run narrow-2).
 # The chains stay as the base stitched them, so the stitch step is left out.
 export POST_GLOBAL_PLACE_TCL = $(BDEC_FLOW)/scripts/narrow_global_place.tcl
 

@@ -137,6 +137,23 @@ if {$chain != 16} {
 puts "narrow_strip: 16 chains kept, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 puts [format "narrow_strip: %d instances, %.1f um2 with the macros" [llength [$block getInsts]] $area]
 
+# BASE PLACES
+# Each standard cell's base place, in database units, from which the
+# narrowed global placement starts (narrow_seed_place.tcl).
+
+set places_file [open $results/base_places.txt w]
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  puts $places_file [list [$inst getName] {*}[$inst getLocation]]
+  incr placed
+}
+close $places_file
+puts "narrow_strip: $placed base places written"
+
 # NARROWED OUTLINE
 # Utilization is the base's floorplan-stage figure: the netlist that entered
 # the base floorplan, scan flops and macros included, over the core. The
