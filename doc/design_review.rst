@@ -11,14 +11,16 @@ Every bench run below passes in CI. The gate-level reset run (DR-1) passes
 on the placed scan netlist and on the final netlists of runs signoff-2 and
 signoff-3, from all-ones, all-zeros and random starts, and fails on the DR-1
 fault put back (run checks-1). The clean builds give sign-off's ir check
-(DR-9; VSS 1.97% and VDD 1.54% in signoff-4), the counts on the final layout (DR-10) and loop timing after
-extraction (DR-11). The narrowed floorplan (DR-8) has run on the layout of
-signoff-3 (run narrow-1). The loop
+(DR-9; VSS 1.97% and VDD 1.54% in signoff-4, 1.59% and 1.49% in
+signoff-5), the counts on the final layout (DR-10) and loop timing after
+extraction (DR-11). The narrowed floorplan (DR-8) has run on the layouts of
+signoff-3 (run narrow-1) and signoff-5 (run narrow-2). The loop
 stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
 (run place-5), -10.8, +131.8, +60.3 and +764.0 ps with sign-off's extracted
 parasitics of signoff-2, +50.2, +173.1, +145.3 and +748.5 ps with those
-of signoff-3, and +43.8, +170.7, +159.1 and +699.5 ps with those of
-signoff-4, the frozen RTL (``make report_final``).
+of signoff-3, +43.8, +170.7, +159.1 and +699.5 ps with those of
+signoff-4, the frozen RTL, and -7.5, +208.4, +96.6 and +574.2 ps with those
+of signoff-5, built without its ECO stage (``make report_final``).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +115,11 @@ signoff-4, the frozen RTL (``make report_final``).
        rows end 15 um west of the cut line), and the narrowed floorplan,
        whose macro step stops on a row that ends within a channel of the
        narrowed core edge: the rows end 15.2 um west of it (run narrow-1)
+       and 16.8 um west of it on the frozen RTL's layout (run narrow-2).
+       The narrowed block has not been routed: run narrow-2 found the
+       history banks' read data crossing the easternmost bank beyond the
+       global route's capacity once the cells east of the banks are
+       squeezed into the 16.8 um column
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.
@@ -124,8 +131,10 @@ signoff-4, the frozen RTL (``make report_final``).
        The grid of run ir-1 (a VSS M8 strap under the first VSS bump row,
        wider M8 and M9, every rail via kept above the south-west SRAMs)
        takes the flow's own analysis of that layout from 1.78% to 1.16% on
-       VSS and from 1.81% to 1.51% on VDD; sign-off's check on it comes
-       with the next clean build
+       VSS and from 1.81% to 1.51% on VDD; sign-off's check on the frozen
+       RTL's layout with that grid passes with VSS 1.59% at
+       ``clock_balance_202`` (154.9, 96.7 um) and VDD 1.49% (run
+       signoff-5), 0.41 points under the limit
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a
@@ -155,7 +164,10 @@ signoff-4, the frozen RTL (``make report_final``).
        after extraction (``make report_final`` on signoff-2 and signoff-3).
        Stage 1, from the literal symbol SRAM to the context-map address,
        missed by 10.8 ps in signoff-2 and passes by 50.2 ps in signoff-3,
-       built with the 40 ps setup margin
+       built with the 40 ps setup margin, and by 43.8 ps in signoff-4. In
+       signoff-5 it misses by 7.5 ps, the block's one setup miss, which the
+       ECO stage's repair finds but which stands because that stage was
+       stopped (runs signoff-5, eco-4)
 
 Second review
 -------------

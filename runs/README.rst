@@ -426,3 +426,30 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - not counted
      - not counted
+   * - `narrow-2 <narrow-2.rst>`_
+     - Narrowed outline on the frozen RTL's layout: placed afresh through the tree stage's balancing route (leaf spread 231 to 304 ps), then held at the base's places through placement and the tree stage, stopped by GRT-0116
+     - +45.6 (tree stage, held, estimated wires)
+     - not read
+     - +9.4 (tree stage, held, estimated wires)
+     - 492 (held, tree stage's route)
+     - not routed
+     - not counted
+     - not counted
+   * - `signoff-5 <signoff-5.rst>`_
+     - Clean build of 40612e6 resumed on f366be9 to GDS with the ECO stage stopped; sign-off in both modes and every own script
+     - -7.5 (extracted, SS)
+     - -7.5
+     - -16.5 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 74,572
+     - 9,862
+   * - `eco-4 <eco-4.rst>`_
+     - The ECO stage of signoff-5 and scratch copies of its detailed route
+     - -7.5 (extracted, before)
+     - -7.5 (before)
+     - -22.9 at FF (extracted, flow mode, before)
+     - not read
+     - 1.1 million at 30% of the first iteration
+     - not counted
+     - not counted

@@ -77,9 +77,21 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
 
 # REPAIR
 
+# An instance's state: master, place, orientation and the net on each pin.
+# The nets count because setup repair may swap an instance's like pins
+# without moving it, which leaves each net's wires on the other pin.
+proc inst_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [inst_state $inst]
 }
 
 remove_fillers
@@ -116,12 +128,12 @@ check_placement
 
 # ROUTING
 
-# Nets with a new, resized or moved pin, and nets left with one pin
+# Nets with a new, resized, moved or swapped pin, nets left with one pin,
+# and nets left with no wire
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -132,8 +144,11 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {([$net getWire] ne "NULL" && $pins < 2) || ([$net getWire] eq "NULL" && $pins >= 2)} {
     dict set touched [$net getName] $net
   }
 }
@@ -217,8 +232,7 @@ proc low_wire_nets_over {block boxes touched} {
 set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange [inst_state $inst] 0 3]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,0 +1,78 @@
+eco-4: the ECO stage in a whole build, and why its detailed route blew up
+========================================================================
+
+The first build with the ECO stage in ``make final`` (run signoff-5) ran
+``flow/scripts/eco.tcl`` of commit f366be9 on its routed database at 12
+threads. The repair went as planned, on the flow's own extraction (the same
+method and rules as sign-off's)::
+
+    eco before: setup -7.5 ps, TNS -7.5 ps, hold -22.9 ps, 0 slew misses
+    [INFO RSZ-0043] Swapped pins on 1 instances.
+    [INFO RSZ-0046] Found 145 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    eco: 166 cells placed, resized or moved; 684 more nets cross them below M3
+    eco: 1015 nets to route again
+
+Setup matches sign-off's -7.5 ps on the same layout; hold reads -22.9 ps
+where sign-off's worst mode read -16.5 ps, as the flow's one mode also
+times scan hops against functional paths (run eco-3 found the same).
+
+The detailed route then ran away::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 0 violations.
+    Completing 30% with 1123122 violations.
+        elapsed time = 00:06:45, memory = 40797.56 (MB).
+    Completing 60% with 1796706 violations.
+
+At 40.8 GB the machine had 2.5 GB left beside nothing else, and the stage
+was stopped at 17:19 in its first iteration.
+
+Scratch copies
+--------------
+
+In ``build/eco5`` (a scratch folder), a copy of ``eco.tcl`` that stops
+before the detailed route and reports what the router would be given, on a
+copy of the build's ``5_route_pre_eco.odb``, then ``detailed_route`` alone
+on the database it wrote (``-droute_end_iter 1``, 8 to 10 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Nets routed again
+     - First iteration
+   * - As committed in f366be9 (crossing nets on)
+     - 1,015 (977 signal, 38 clock; 15 nets of 50 to 77 pins)
+     - 0 violations at 20%, 1,123,122 at 30%: the same as in the build
+   * - Crossing nets off (run eco-3's rule)
+     - 331, all signal, none over 50 pins
+     - 0 violations at 20%, 1,174,789 at 30%
+   * - Crossing nets on, with the fixes below
+     - 1,178 (1,123 signal, 55 clock)
+     - 0 violations at 20%, 1,119,431 at 30%
+
+The probe also found five nets with two or more pins and neither a wire nor
+a guide when the router would start (``_00028_``, ``_00042_``,
+``net8256``, ``net8720``, ``sd_lsym0_addr[2]``). In the routing stage's
+database the first four have wires (``sd_lsym0_addr[2]`` does not exist
+there), so the repair left them without: the stage counted a net as touched
+only when an instance on it changed master, place or orientation, and the
+repair's own edits had rebuilt these nets. Their guides were then cleared
+with the untouched nets', and the router would have left them open. The
+pin swap of the setup repair was missed the same way: the instance keeps
+its master and place, so its two nets kept wires that end on each other's
+pins.
+
+Fixes in ``flow/scripts/eco.tcl``
+---------------------------------
+
+* An instance counts as changed when the net on any of its pins changes,
+  too (a pin swap), and a net with two or more pins and no wire is routed
+  again.
+
+Both fixes are needed for a correct ECO, but neither is the blow-up's
+cause: the variant with them blew up as the others did. The blow-up comes
+with all three sets of routed-again nets, so it is not the nets over the new
+cells either. Run eco-3's route on signoff-4's layout, with 678 nets, had
+1,137 violations after its first iteration. The cause is not found yet.
