@@ -445,11 +445,11 @@ Area is the standard-cell area without taps, as placed.
      - 74,572
      - 9,862
    * - `eco-4 <eco-4.rst>`_
-     - The ECO stage of signoff-5 and scratch copies of its detailed route
+     - The ECO stage of signoff-5 and scratch copies of its detailed route: guide-less untouched nets broken; every guide now kept
      - -7.5 (extracted, before)
      - -7.5 (before)
      - -22.9 at FF (extracted, flow mode, before)
      - not read
-     - 1.1 million at 30% of the first iteration
+     - 2.9 million after the first iteration, then a connectivity break
      - not counted
      - not counted

@@ -50,7 +50,7 @@ on the database it wrote (``-droute_end_iter 1``, 8 to 10 threads):
      - 0 violations at 20%, 1,174,789 at 30%
    * - Crossing nets on, with the fixes below
      - 1,178 (1,123 signal, 55 clock)
-     - 0 violations at 20%, 1,119,431 at 30%
+     - 0 violations at 20%, 1,119,431 at 30%, 2,906,900 at 100%, then a connectivity break (below)
 
 The probe also found five nets with two or more pins and neither a wire nor
 a guide when the router would start (``_00028_``, ``_00042_``,
@@ -74,5 +74,30 @@ Fixes in ``flow/scripts/eco.tcl``
 Both fixes are needed for a correct ECO, but neither is the blow-up's
 cause: the variant with them blew up as the others did. The blow-up comes
 with all three sets of routed-again nets, so it is not the nets over the new
-cells either. Run eco-3's route on signoff-4's layout, with 678 nets, had
-1,137 violations after its first iteration. The cause is not found yet.
+cells either.
+
+The cause
+---------
+
+The fixed variant's route was let run to the end of its first iteration
+(about 35 minutes at 10 threads, 39 GB)::
+
+    Completing 80% with 2493546 violations.
+    Completing 100% with 2906900 violations.
+    Error: checkConnectivity break, net s_axil_wdata[25]
+
+and the router stopped before writing its report. ``s_axil_wdata[25]`` was
+not touched: in the database the router was given it has its wire and no
+guide, as every untouched net has, since the stage cleared their guides so
+that only the touched nets would be routed. The router still rips up a
+guide-less net where its check finds a violation, and has no guide to lay
+it again by, so each conflict beside a new cell spreads into broken nets
+and further violations. Run eco-3, with 678 nets on signoff-4's layout, had
+1,137 violations after its first iteration and 211 after its second, and
+did not show this; with more conflicts here, it ran away.
+
+The stage now keeps every net's guide (``flow/scripts/eco.tcl``), as the
+ECO round that ``signoff help closing`` describes does. The router then
+lays every net again along its guide (run eco-1), so the stage costs about
+as much as the routing stage's own detailed route (105 minutes at 12
+threads in signoff-5). It has not yet run in a build.

@@ -258,14 +258,14 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The routed database keeps the guide of every net, and detailed_route
-# routes again each net that has one, over the wires already there (run
-# eco-1). Only the touched nets keep their guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
+# Every net keeps its guide. The routed database holds each net's guide, and
+# detailed_route lays again every net that has one (run eco-1), which costs
+# about what the routing stage's own detailed route does. Clearing the
+# guides of the untouched nets, so that only the touched ones were routed,
+# broke the route: the router still rips up guide-less nets where it finds
+# a violation but cannot lay them again, and on signoff-5's layout its first
+# iteration grew to 2.9 million violations and ended on "checkConnectivity
+# break, net s_axil_wdata[25]", a net the ECO had not touched (run eco-4).
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
