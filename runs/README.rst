@@ -445,7 +445,7 @@ Area is the standard-cell area without taps, as placed.
      - 74,572
      - 9,862
    * - `eco-4 <eco-4.rst>`_
-     - The ECO stage of signoff-5 and scratch copies of its detailed route: guide-less untouched nets broken; every guide now kept
+     - The ECO stage of signoff-5 and scratch copies of its detailed route: over a million violations in every variant; cause open
      - -7.5 (extracted, before)
      - -7.5 (before)
      - -22.9 at FF (extracted, flow mode, before)

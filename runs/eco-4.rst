@@ -76,8 +76,8 @@ cause: the variant with them blew up as the others did. The blow-up comes
 with all three sets of routed-again nets, so it is not the nets over the new
 cells either.
 
-The cause
----------
+What the route did
+------------------
 
 The fixed variant's route was let run to the end of its first iteration
 (about 35 minutes at 10 threads, 39 GB)::
@@ -89,15 +89,36 @@ The fixed variant's route was let run to the end of its first iteration
 and the router stopped before writing its report. ``s_axil_wdata[25]`` was
 not touched: in the database the router was given it has its wire and no
 guide, as every untouched net has, since the stage cleared their guides so
-that only the touched nets would be routed. The router still rips up a
-guide-less net where its check finds a violation, and has no guide to lay
-it again by, so each conflict beside a new cell spreads into broken nets
-and further violations. Run eco-3, with 678 nets on signoff-4's layout, had
-1,137 violations after its first iteration and 211 after its second, and
-did not show this; with more conflicts here, it ran away.
+that only the touched nets would be routed. The router ripped it up and had
+no guide to lay it again by.
 
-The stage now keeps every net's guide (``flow/scripts/eco.tcl``), as the
-ECO round that ``signoff help closing`` describes does. The router then
-lays every net again along its guide (run eco-1), so the stage costs about
-as much as the routing stage's own detailed route (105 minutes at 12
-threads in signoff-5). It has not yet run in a build.
+The stage was then changed to keep every net's guide (commit 67823dc), as
+the ECO round that ``signoff help closing`` describes does, and run whole on
+another copy of the routed database at 12 threads (``build/eco6``). The
+repair was the same (1,178 nets routed again); track assignment laid every
+net again (355,057 vertical and 249,834 horizontal wires, as run eco-1
+found), and the first iteration went the same way::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 1118773 violations.
+
+It was stopped there at 41 GB. So the cleared guides explain the broken
+untouched net, but not the growth to over a million violations, which
+comes with every variant of this stage on this layout and did not come in
+run eco-3 on signoff-4's layout. Its cause is open. The stage keeps every
+guide, since a route that can break untouched nets cannot be used either
+way; it costs about as much as the routing stage's own detailed route
+(105 minutes at 12 threads in signoff-5).
+
+The last copy took the routed database as the routing stage wrote it, took
+out the fillers as the stage does, and ran the same detailed route with no
+repair, no placement and no incremental global route (every guide kept)::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 58 violations.
+
+(stopped there). So the runaway comes with the stage's own edits (the
+repair, the legalization of the new and resized cells, or the incremental
+global route that routes them) and not with routing a routed database in a
+new session. The next step is to bisect those three on a copy, each to the
+30% mark, which takes about 15 minutes at 12 threads.

@@ -260,12 +260,13 @@ global_route -end_incremental -allow_congestion \
 
 # Every net keeps its guide. The routed database holds each net's guide, and
 # detailed_route lays again every net that has one (run eco-1), which costs
-# about what the routing stage's own detailed route does. Clearing the
-# guides of the untouched nets, so that only the touched ones were routed,
-# broke the route: the router still rips up guide-less nets where it finds
-# a violation but cannot lay them again, and on signoff-5's layout its first
-# iteration grew to 2.9 million violations and ended on "checkConnectivity
-# break, net s_axil_wdata[25]", a net the ECO had not touched (run eco-4).
+# about what the routing stage's own detailed route does. With the guides
+# of the untouched nets cleared, the router ripped up such a net where it
+# found a violation and could not lay it again: on signoff-5's layout its
+# first iteration ended on "checkConnectivity break, net s_axil_wdata[25]",
+# a net the ECO had not touched. The route's growth to over a million
+# violations at 30% of its first iteration is not explained by that: it
+# came with every guide kept too, and is open (run eco-4).
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
