@@ -120,5 +120,5 @@ repair, no placement and no incremental global route (every guide kept)::
 (stopped there). So the runaway comes with the stage's own edits (the
 repair, the legalization of the new and resized cells, or the incremental
 global route that routes them) and not with routing a routed database in a
-new session. The next step is to bisect those three on a copy, each to the
+new OpenROAD process. The next step is to bisect those three on a copy, each to the
 30% mark, which takes about 15 minutes at 12 threads.

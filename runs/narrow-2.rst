@@ -212,7 +212,7 @@ Where this leaves the narrowed flow
 * The next step is the region beside the history banks: room for the read
   data east of the easternmost bank (fewer cells packed into its column,
   or that bank's pins facing the column), then the tree stage's route
-  again. The issue is the narrowed outline's, since the base routes the
+  again. The fault is the narrowed outline's, since the base routes the
   same spot with 55 um of cells beyond the bank.
 * Kept pins: ``make kept_pins`` against the clean build's routed
   ``6_final.odb`` (run signoff-5) and the held placement's ``3_place.odb``::

@@ -71,8 +71,8 @@ Flow
 Up to the routing stage every figure equals the one of the earlier clean
 build of eceecb9 that run route-2 followed (setup +34.42 ps, hold +9.93 ps,
 30,640 violations after the first iteration): the flow repeats exactly at a
-fixed thread count. The machine was new for this session, and ran
-synthesis to global route in 60 minutes.
+fixed thread count. This build ran synthesis to global route in 60
+minutes, on a machine with an empty build cache.
 
 Sign-off
 --------
