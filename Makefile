@@ -39,7 +39,7 @@ CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl 
 	flow/scripts/clock_split.tcl flow/scripts/clock_route.tcl
 GRT_FILES := flow/scripts/clock_grt.tcl
 ROUTE_FILES :=
-ECO_FILES := flow/scripts/eco.tcl
+ECO_FILES := flow/scripts/eco_lib.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 
 # The stamps go to $(STAMPS) unless a third argument names another folder.
@@ -113,12 +113,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# The ECO stage (flow/scripts/eco.tcl) reads the routed database as the
-# routing stage left it (5_route_pre_eco.odb), extracts it as sign-off does,
-# repairs what misses on that extraction, routes again only the nets that it
-# touched, and writes 5_route.odb, unchanged where nothing misses.
+# The ECO stage reads the routed database as the routing stage left it
+# (5_route_pre_eco.odb) and extracts it as sign-off does (eco_extract.tcl);
+# eco.tcl repairs what misses on that extraction, routes again the nets that
+# it touched, and writes 5_route.odb, unchanged where nothing misses;
+# eco_check.tcl extracts the result and reports it. Extraction never runs in
+# the session that writes the database (flow/scripts/eco_lib.tcl says why).
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
@@ -230,7 +234,9 @@ $(NARROW_STAMPS)/route.done: $(NARROW_STAMPS)/route.sum $(NARROW_STAMPS)/grt.don
 	touch $@
 
 $(NARROW_STAMPS)/eco.done: $(NARROW_STAMPS)/eco.sum $(NARROW_STAMPS)/route.done
+	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	touch $@
 
 $(NARROW_STAMPS)/final.done: $(NARROW_STAMPS)/final.sum $(NARROW_STAMPS)/eco.done

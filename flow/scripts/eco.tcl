@@ -1,66 +1,28 @@
+# ECO stage, session 2 of 3: repairs what misses on the extraction of the
+# routed database (session 1, eco_extract.tcl, or sign-off's own parasitics),
+# routes again only what the repair touched, and writes 5_route.odb. It
+# extracts nothing itself (see eco_lib.tcl); session 3 (eco_check.tcl)
+# reports the result.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 load_design 5_route_pre_eco.odb 5_route.sdc
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# EXTRACTION
-
-# The technology LEF has no cut resistance, so extraction would give every
-# via none. These are the platform's setRC.tcl values, in ohms a cut.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-
-set ::clock_tree_built 1
-read_sdc $::env(BDEC_SDC)
-set_propagated_clock [all_clocks]
-
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+eco_constraints
 
 # With BDEC_ECO_SPEF_DIR set to a sign-off run's parasitics folder, the
 # repair reads sign-off's own extraction of this layout (SS.spef for the slow
 # corner, FF.spef for the fast one), so that it sees the misses that sign-off
-# reported. The layout after the ECO is judged on the flow's extraction.
-proc read_signoff_spef {dir} {
-  foreach {corner name} {slow SS fast FF} {
-    set file [file join $dir $name.spef]
-    if {![file exists $file]} {
-      error "eco: $file is missing"
-    }
-    read_spef -corner $corner $file
-  }
-}
-
-# Setup at SS, hold at FF, in ps
-proc report_eco {stage} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
-  set slews [sta::max_slew_violation_count]
-  puts [format "eco %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d slew misses" \
-    $stage [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] $slews]
-  report_checks -path_delay min -corner fast -group_path_count 5 -format end
-  report_checks -path_delay min -corner slow -group_path_count 5 -format end
-  report_checks -path_delay max -corner slow -group_path_count 5 -format end
-  return [list $setup $hold $slews]
-}
-
+# reported. Otherwise it reads session 1's extraction.
 if {[info exists ::env(BDEC_ECO_SPEF_DIR)] && $::env(BDEC_ECO_SPEF_DIR) ne ""} {
-  read_signoff_spef $::env(BDEC_ECO_SPEF_DIR)
+  eco_read_spef [file join $::env(BDEC_ECO_SPEF_DIR) SS.spef] \
+    [file join $::env(BDEC_ECO_SPEF_DIR) FF.spef]
 } else {
-  extract $spef
+  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  eco_read_spef $spef $spef
 }
-lassign [report_eco before] setup hold slews
+lassign [eco_report before] setup hold slews
 
 # The extraction is sign-off's own method, and the flow's one mode times scan
 # hops against functional paths too: on signoff-4's layout it read the same
@@ -264,9 +226,11 @@ global_route -end_incremental -allow_congestion \
 # of the untouched nets cleared, the router ripped up such a net where it
 # found a violation and could not lay it again: on signoff-5's layout its
 # first iteration ended on "checkConnectivity break, net s_axil_wdata[25]",
-# a net the ECO had not touched. The route's growth to over a million
-# violations at 30% of its first iteration is not explained by that: it
-# came with every guide kept too, and is open (run eco-4).
+# a net the ECO had not touched. That route, and every variant of it in
+# run eco-4, ran on wires that extraction in the same session had rewritten,
+# which alone grows the first iteration to over a million violations (run
+# eco-5); the guides are kept all the same, as the documented ECO round
+# keeps them.
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
@@ -281,6 +245,4 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-extract $spef
-report_eco after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
