@@ -41,9 +41,33 @@ proc ::narrow_seed_clamp {inst x y} {
   return [list $x $y]
 }
 
+# The macros' boxes in the narrowed floorplan, where the narrowed macro
+# rows differ from the base's (the history row, narrow_macro_place.tcl): a
+# cell whose base place lies on a macro is placed again too.
+set ::narrow_seed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::narrow_seed_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc ::narrow_seed_on_macro {inst x y} {
+  set master [$inst getMaster]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  foreach box $::narrow_seed_macros {
+    lassign $box mx0 my0 mx1 my1
+    if {$x < $mx1 && $x1 > $mx0 && $y < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set ::narrow_seed_locked {}
 set seeded 0
 set moved 0
+set on_macro 0
 set unseeded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -62,6 +86,9 @@ foreach inst [$block getInsts] {
     # Its place went with the strip: placed again among the held cells.
     $inst setPlacementStatus PLACED
     incr moved
+  } elseif {[::narrow_seed_on_macro $inst $cx $cy]} {
+    $inst setPlacementStatus PLACED
+    incr on_macro
   } else {
     $inst setPlacementStatus LOCKED
     lappend ::narrow_seed_locked $inst
@@ -97,4 +124,4 @@ foreach inst $unseeded {
   $inst setLocation {*}[::narrow_seed_clamp $inst {*}$spot]
   $inst setPlacementStatus PLACED
 }
-puts "narrow_seed_place: $seeded cells held at their base places, $moved whose places the cut removed to be placed again, [llength $unseeded] without a base place ($beside beside a neighbour)"
+puts "narrow_seed_place: $seeded cells held at their base places, $moved whose places the cut removed and $on_macro whose places a macro took to be placed again, [llength $unseeded] without a base place ($beside beside a neighbour)"
