@@ -605,10 +605,16 @@ Pins, macros and grid
   script stops if a north or south pin lies in the eastmost tenth of the
   narrowed die (east of 288.27 um); the nearest ends at 276.9 um (run
   narrow-1).
-* Macros are placed by ``macro_place.tcl`` with the base core width, so they
-  keep their base places. ``narrow_macro_place.tcl`` then holds DR-8 on the
-  real core: the history row ends at 303.1 um, 15.2 um west of the narrowed
-  core edge (run narrow-1).
+* Macros are placed by ``macro_place.tcl`` with the base core width, so the
+  west and centre rows keep their base places. The history row is derived
+  again for the narrowed core (``narrow_macro_place.tcl``, run narrow-3):
+  every read-data sink of the four banks stands in the column east of the
+  row, so the easternmost bank faces east with its pins beside them, its
+  neighbour keeps a 10 um pin channel of its own, and the row starts one
+  channel east of the centre row (189.1 um). DR-8 then holds on the real
+  core: the row ends at 286.0 um, 33.9 um west of the narrowed core edge,
+  and the tree stage's global route has no overflow (492 with the base's
+  row, run narrow-2).
 * ``pdn.tcl`` also takes the base core width, so every M5, M7 and M9 strap
   west of the new edge lies where it did in the base. The M6 and M8 straps
   end at the new edge. The feed points for the drop analysis are printed
