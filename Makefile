@@ -39,6 +39,9 @@ CTS_FILES := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl 
 	flow/scripts/clock_split.tcl flow/scripts/clock_route.tcl
 GRT_FILES := flow/scripts/clock_grt.tcl
 ROUTE_FILES :=
+# At most three ECO rounds, each on the last one's result; a round that
+# finds nothing to repair ends them.
+ECO_ROUNDS := 1 2 3
 ECO_FILES := flow/scripts/eco_lib.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 
@@ -113,15 +116,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# The ECO stage reads the routed database as the routing stage left it
-# (5_route_pre_eco.odb) and extracts it as sign-off does (eco_extract.tcl);
-# eco.tcl repairs what misses on that extraction, routes again the nets that
-# it touched, and writes 5_route.odb, unchanged where nothing misses;
-# eco_check.tcl extracts the result and reports it. Extraction never runs in
-# the session that writes the database (flow/scripts/eco_lib.tcl says why).
+# The ECO stage runs in rounds. The first reads the routed database as the
+# routing stage left it (5_route_pre_eco.odb), each later one the last
+# one's 5_route.odb. A round extracts its input as sign-off does
+# (eco_extract.tcl); eco.tcl repairs what misses on that extraction, routes
+# again the nets that it touched, and writes 5_route.odb, unchanged where
+# nothing misses, which ends the rounds. eco_check.tcl extracts the result
+# and reports it. Extraction never runs in the session that writes the
+# database (flow/scripts/eco_lib.tcl says why).
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(RESULTS)/5_4_eco.clean
+	input=5_route_pre_eco.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
+	    BDEC_ECO_INPUT=$$input || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    BDEC_ECO_INPUT=$$input || exit 1; \
+	  [ ! -f $(RESULTS)/5_4_eco.clean ] || break; \
+	  input=5_route.odb; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	touch $@
 
@@ -234,8 +247,16 @@ $(NARROW_STAMPS)/route.done: $(NARROW_STAMPS)/route.sum $(NARROW_STAMPS)/grt.don
 	touch $@
 
 $(NARROW_STAMPS)/eco.done: $(NARROW_STAMPS)/eco.sum $(NARROW_STAMPS)/route.done
-	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(NARROW_RESULTS)/5_4_eco.clean
+	input=5_route_pre_eco.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
+	    BDEC_ECO_INPUT=$$input || exit 1; \
+	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    BDEC_ECO_INPUT=$$input || exit 1; \
+	  [ ! -f $(NARROW_RESULTS)/5_4_eco.clean ] || break; \
+	  input=5_route.odb; \
+	done
 	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	touch $@
 

@@ -1,14 +1,29 @@
-# ECO stage, session 2 of 3: repairs what misses on the extraction of the
-# routed database (session 1, eco_extract.tcl, or sign-off's own parasitics),
-# routes again only what the repair touched, and writes 5_route.odb. It
-# extracts nothing itself (see eco_lib.tcl); session 3 (eco_check.tcl)
-# reports the result.
+# ECO stage, second session of a round: repairs what misses on the
+# extraction of the round's input database (BDEC_ECO_INPUT; the round's
+# first session, eco_extract.tcl, or sign-off's own parasitics), routes
+# again what the repair touched, and writes 5_route.odb. Where nothing
+# misses it writes the input unchanged and 5_4_eco.clean, which ends the
+# rounds. It extracts nothing itself (see eco_lib.tcl); eco_check.tcl
+# reports the last round's result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
-load_design 5_route_pre_eco.odb 5_route.sdc
+load_design $::env(BDEC_ECO_INPUT) 5_route.sdc
 
 set block [ord::get_db_block]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Setup is repaired to a margin, in ps: in run signoff-6 the routed result
+# of a repair read 13 ps below the repair's own figure on the same
+# extraction.
+set setup_margin 10
+# Nets over new or moved cells are routed again, and every net keeps its
+# guide: the configuration that routed clean in run signoff-6. Scratch runs
+# may set BDEC_ECO_CROSSING or BDEC_ECO_ALL_GUIDES to 0.
+foreach {name default} {BDEC_ECO_CROSSING 1 BDEC_ECO_ALL_GUIDES 1} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) $default
+  }
+}
 eco_constraints
 
 # With BDEC_ECO_SPEF_DIR set to a sign-off run's parasitics folder, the
@@ -34,6 +49,7 @@ lassign [eco_report before] setup hold slews
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
   puts "eco: nothing to repair, the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  close [open $::env(RESULTS_DIR)/5_4_eco.clean w]
   exit
 }
 
@@ -61,14 +77,17 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The guides of a routed net no longer reach every pin (RSZ-0074), so setup
-# is repaired by sizing and pin swaps only.
+# is repaired by sizing and Vt only. Pin swaps are left out: the parasitics
+# read from the SPEF keep each pin's node, so a swap's gain is misjudged; in
+# run signoff-6 a swap read +14 ps in the repair and gave +2 ps once routed.
 # Slew and capacitance misses: buffering on the parasitics read above
 # (EST-0027 warns that they came from a file; the repair serves).
 if {$slews > 0} {
   repair_design -slew_margin 0 -cap_margin 0 -verbose
 }
 if {$setup < 0} {
-  repair_timing -setup -skip_buffering -skip_gate_cloning -verbose
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose \
+    -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -204,8 +223,10 @@ foreach inst [$block getInsts] {
 }
 set crossing [low_wire_nets_over $block $boxes $touched]
 puts "eco: [llength $boxes] cells placed, resized or moved; [dict size $crossing] more nets cross them below M3"
-dict for {name net} $crossing {
-  dict set touched $name $net
+if {$::env(BDEC_ECO_CROSSING)} {
+  dict for {name net} $crossing {
+    dict set touched $name $net
+  }
 }
 
 dict for {name net} $touched {
@@ -232,6 +253,13 @@ global_route -end_incremental -allow_congestion \
 # eco-5); the guides are kept all the same, as the documented ECO round
 # keeps them.
 
+if {!$::env(BDEC_ECO_ALL_GUIDES)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # A diode added now would land on a net without a guide, which detailed
