@@ -453,3 +453,30 @@ Area is the standard-cell area without taps, as placed.
      - 2.9 million after the first iteration, then a connectivity break
      - not counted
      - not counted
+   * - `eco-5 <eco-5.rst>`_
+     - Why the ECO route ran away: extraction rewrites every wire of the database it reads; the stage now extracts in sessions of its own
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,177,847 at 30% of the first iteration on an extracted copy, 58 on the routed one
+     - not counted
+     - not counted
+   * - `narrow-3 <narrow-3.rst>`_
+     - Narrowed outline on signoff-5's layout: a blockage beside the easternmost history bank (not kept), then the history row derived again, through the tree stage's balancing route
+     - not read
+     - not read
+     - not read
+     - 373 with the blockage; 0 with the new row
+     - not routed
+     - not counted
+     - not counted
+   * - `signoff-6 <signoff-6.rst>`_
+     - signoff-5's build resumed on 8298853: one ECO round routed clean; sign-off in both modes and every own script
+     - -5.5 (extracted, SS)
+     - -5.5
+     - +6.4 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 74,738
+     - 9,874
