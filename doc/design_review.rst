@@ -12,15 +12,18 @@ on the placed scan netlist and on the final netlists of runs signoff-2 and
 signoff-3, from all-ones, all-zeros and random starts, and fails on the DR-1
 fault put back (run checks-1). The clean builds give sign-off's ir check
 (DR-9; VSS 1.97% and VDD 1.54% in signoff-4, 1.59% and 1.49% in
-signoff-5), the counts on the final layout (DR-10) and loop timing after
-extraction (DR-11). The narrowed floorplan (DR-8) has run on the layouts of
-signoff-3 (run narrow-1) and signoff-5 (run narrow-2). The loop
+signoff-5 and signoff-6), the counts on the final layout (DR-10) and loop
+timing after extraction (DR-11). The narrowed floorplan (DR-8) has run on
+the layouts of signoff-3 (run narrow-1), signoff-5 (runs narrow-2 and
+narrow-3) and signoff-6 (run narrow-4). The loop
 stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
 (run place-5), -10.8, +131.8, +60.3 and +764.0 ps with sign-off's extracted
 parasitics of signoff-2, +50.2, +173.1, +145.3 and +748.5 ps with those
 of signoff-3, +43.8, +170.7, +159.1 and +699.5 ps with those of
-signoff-4, the frozen RTL, and -7.5, +208.4, +96.6 and +574.2 ps with those
-of signoff-5, built without its ECO stage (``make report_final``).
+signoff-4, the frozen RTL, -7.5, +208.4, +96.6 and +574.2 ps with those
+of signoff-5, built without its ECO stage, and -5.5, +209.4, +95.6 and
++574.3 ps with those of signoff-6, after one ECO round
+(``make report_final``).
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +119,13 @@ of signoff-5, built without its ECO stage (``make report_final``).
        whose macro step stops on a row that ends within a channel of the
        narrowed core edge: the rows end 15.2 um west of it (run narrow-1)
        and 16.8 um west of it on the frozen RTL's layout (run narrow-2).
-       The narrowed block has not been routed: run narrow-2 found the
-       history banks' read data crossing the easternmost bank beyond the
-       global route's capacity once the cells east of the banks are
-       squeezed into the 16.8 um column
+       There the history banks' read data crossed the easternmost bank
+       beyond the global route's capacity (run narrow-2), so the narrowed
+       history row is derived again: that bank faces east and the row
+       starts a channel east of the centre row, ending 33.9 um west of the
+       narrowed core edge, and the tree stage's and the routing stage's
+       global routes have no overflow (runs narrow-3, narrow-4). The
+       narrowed block has not been detail-routed
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.
@@ -167,7 +173,8 @@ of signoff-5, built without its ECO stage (``make report_final``).
        built with the 40 ps setup margin, and by 43.8 ps in signoff-4. In
        signoff-5 it misses by 7.5 ps, the block's one setup miss, which the
        ECO stage's repair finds but which stands because that stage was
-       stopped (runs signoff-5, eco-4)
+       stopped (runs signoff-5, eco-4); in signoff-6, after an ECO round
+       whose pin swap gave 2 ps, it misses by 5.5 ps
 
 Second review
 -------------
