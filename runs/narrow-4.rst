@@ -45,3 +45,8 @@ Strip, floorplan and placement::
 The narrowed block reaches the routing stage with more slack and less wire
 than the base. Its detailed route, ECO stage, sign-off
 (``signoff/bdec_narrow.toml``), kept-pin check and views have not run.
+
+The globally routed narrowed block (``make picture`` on this run's
+``5_1_grt.odb``, ``doc/narrow_placed.png``): the history row in the
+south-east with its two pin channels hatched, the easternmost bank facing
+the column beside the east edge.
