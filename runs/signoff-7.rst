@@ -1,0 +1,97 @@
+signoff-7: the ECO stage in rounds, to sign-off
+===============================================
+
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=10`` on commit d494fe0, in
+``build/release/r13``: a copy of signoff-6's release folder, so the stages
+up to routing were kept by their content stamps (built at 40612e6, as in
+signoff-5 and signoff-6), and the ECO stage, whose files changed, ran from
+the routing stage's database (``5_route_pre_eco.odb``).
+
+This run is not one unbroken ``make signoff``: when its flow step ended,
+the run was stopped at the start of its sign-off step and ``make signoff``
+was started again in the same folder on a later commit, which only empties
+``signoff/pending`` (on d494fe0 it still listed the hold row that signoff-6
+had closed, and the setup row). The flow step was resumed by its stamps
+with nothing built again; the summary names both commits.
+
+ECO stage
+---------
+
+Round 1, on the routing stage's database::
+
+    eco before: setup -7.5 ps, TNS -7.5 ps, hold -22.9 ps, 0 slew misses
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0046] Found 145 endpoints with hold violations.
+    eco: 166 cells placed, resized or moved; 644 more nets cross them below M3
+    eco: 1178 nets to route again
+    detailed route: 5,170, 491, 307, 14, 0 violations; 67 min at 10 threads, peak 39.2 GB
+
+Setup was repaired by one Vt swap to +13.0 ps in the repair's own reading,
+in place of signoff-6's pin swap. Round 2, on round 1's result::
+
+    eco before: setup 12.2 ps, TNS 0.0 ps, hold -3.5 ps, 0 slew misses
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+    eco: 6 cells placed, resized or moved; 30 more nets cross them below M3
+    eco: 52 nets to route again
+    detailed route: 397, 85, 78, 11, 11, 0 violations; 60 min at 10 threads, peak 39.5 GB
+
+Setup held once routed (+12.2 ps against +13.0 ps in the repair). The hold
+miss of round 2 is ``scan_in[13]`` to
+``u_copy_engine.line_high_q[11]$_DFFE_PP_/SI`` at FF, which the flow's one
+mode times with the scan inputs' extra 20 ps of hold (the flow's
+constraints repair them 20 ps beyond sign-off, run hold-1), so round 2
+repaired a path that sign-off's modes pass by about 16 ps; it read the
+same -3.46 ps in signoff-6, where sign-off passed hold. Round 3 found
+nothing to repair::
+
+    eco before: setup 11.9 ps, TNS 0.0 ps, hold 9.0 ps, 0 slew misses
+    eco: nothing to repair, the routed database goes on unchanged
+    eco after: setup 11.9 ps, TNS 0.0 ps, hold 9.0 ps, 0 slew misses
+
+Each round's detailed route visits the whole die twice whatever the size
+of the change (about 25 minutes an iteration at 10 threads), since every
+net keeps its guide.
+
+Sign-off
+--------
+
+``SIGNOFF PASS bdec: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record``, in both modes, with nothing pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-6 (one round)
+     - signoff-7 (two rounds)
+   * - Setup, worst (SS, func)
+     - -5.5 ps, ``u_lsym1/u_macro/rd_out[116]`` to ``u_lcm/u_macro/addr_in[1]``
+     - +11.9 ps, ``hl_read_sel[1]`` to ``u_header_loader/match_first[2]``
+   * - Hold at FF (func / shift)
+     - +6.9 / +6.4 ps
+     - +6.7 / +6.7 ps
+   * - Hold at TT, SS
+     - +16.3, +20.6 ps
+     - +16.3, +20.5 ps
+   * - Clock skew (sign-off), port skew at FF
+     - 53.3 ps, 31.3 ps
+     - 54.7 ps, 31.8 ps
+   * - Clock slew at TT, worst data slew
+     - 19.9 ps, under 320 ps
+     - 19.9 ps, 313.7 ps at SS
+   * - IR drop VSS / VDD
+     - 1.59% / 1.49%
+     - 1.59% / 1.49%
+   * - Power on the workload
+     - 83.4 mW
+     - 83.4 mW
+
+DRC, LVS, routing, grid, equivalence, ``rtl`` on the final netlist,
+gate-level runs, crossings, electrical and the rest pass.
+``runs/signoff.csv`` is this run's record (``SIGNOFF_RECORD=1``).
+
+Own scripts
+-----------
+
+The own scripts ran after sign-off in the same run; their results are in
+the release folder's ``summary.txt`` and are added here when read.
