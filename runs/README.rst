@@ -480,3 +480,21 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 74,738
      - 9,874
+   * - `narrow-4 <narrow-4.rst>`_
+     - Narrowed block from signoff-6's layout with the history row of narrow-3, through the routing stage's global route and repair (detailed route not run)
+     - +36.8 (global route)
+     - not read
+     - +10.0 (global route)
+     - 0 (global route)
+     - not routed
+     - not counted
+     - not counted
+   * - `signoff-7 <signoff-7.rst>`_
+     - signoff-5's stages to routing resumed on d494fe0: two ECO rounds routed clean; restarted at sign-off on 776ff32; SIGNOFF PASS in both modes
+     - +11.9 (extracted, SS)
+     - 0
+     - +6.7 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - not counted
+     - not counted
