@@ -93,5 +93,11 @@ gate-level runs, crossings, electrical and the rest pass.
 Own scripts
 -----------
 
-The own scripts ran after sign-off in the same run; their results are in
-the release folder's ``summary.txt`` and are added here when read.
+All pass, on the same layout, after sign-off in the same run: scan shift
+through 16 chains of 8,266 flops, the four-state reset run, reset while
+idle on the final netlist (zeros, ones, random), skew 64.5 / 53.5 /
+51.1 ps at SS / TT / FF over 8,279 clock pins (``lite_clk`` alone 7.0 /
+5.9 / 5.3 ps), SLVT 14.7% of 74,744 placed cells, utilization 48.28% at
+the floorplan stage (49.99% as placed), idle power 5.2% of the workload's
+(1.073 of 20.728 mW, standard cells at TT), throughput 0.6098 bytes a
+cycle.
