@@ -12,7 +12,7 @@ on the placed scan netlist and on the final netlists of runs signoff-2 and
 signoff-3, from all-ones, all-zeros and random starts, and fails on the DR-1
 fault put back (run checks-1). The clean builds give sign-off's ir check
 (DR-9; VSS 1.97% and VDD 1.54% in signoff-4, 1.59% and 1.49% in
-signoff-5 and signoff-6), the counts on the final layout (DR-10) and loop
+signoff-5, signoff-6 and signoff-7), the counts on the final layout (DR-10) and loop
 timing after extraction (DR-11). The narrowed floorplan (DR-8) has run on
 the layouts of signoff-3 (run narrow-1), signoff-5 (runs narrow-2 and
 narrow-3) and signoff-6 (run narrow-4). The loop
@@ -21,8 +21,9 @@ stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
 parasitics of signoff-2, +50.2, +173.1, +145.3 and +748.5 ps with those
 of signoff-3, +43.8, +170.7, +159.1 and +699.5 ps with those of
 signoff-4, the frozen RTL, -7.5, +208.4, +96.6 and +574.2 ps with those
-of signoff-5, built without its ECO stage, and -5.5, +209.4, +95.6 and
-+574.3 ps with those of signoff-6, after one ECO round
+of signoff-5, built without its ECO stage, -5.5, +209.4, +95.6 and
++574.3 ps with those of signoff-6, after one ECO round, and +13.7, +209.7,
++93.9 and +574.5 ps with those of signoff-7, the signed-off layout
 (``make report_final``).
 
 .. list-table::
@@ -174,7 +175,8 @@ of signoff-5, built without its ECO stage, and -5.5, +209.4, +95.6 and
        signoff-5 it misses by 7.5 ps, the block's one setup miss, which the
        ECO stage's repair finds but which stands because that stage was
        stopped (runs signoff-5, eco-4); in signoff-6, after an ECO round
-       whose pin swap gave 2 ps, it misses by 5.5 ps
+       whose pin swap gave 2 ps, it misses by 5.5 ps; in signoff-7 the
+       ECO stage's Vt swap closes it at +13.7 ps, and sign-off passes
 
 Second review
 -------------
