@@ -101,3 +101,44 @@ idle on the final netlist (zeros, ones, random), skew 64.5 / 53.5 /
 the floorplan stage (49.99% as placed), idle power 5.2% of the workload's
 (1.073 of 20.728 mW, standard cells at TT), throughput 0.6098 bytes a
 cycle.
+
+Toward an ECO trigger in sign-off's terms (not kept)
+----------------------------------------------------
+
+Round 2 ran because the stage judges each round in the flow's one mode. A
+scratch script timed the round's input database on the round's own
+extraction in each of sign-off's modes, one corner a session (with both
+corners in one session the generated ``lite_clk`` took a mixed latency and
+hold read -214.1 ps on signoff-5's layout), against sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, mode, corner
+     - Scratch session: setup, hold (ps)
+     - Sign-off (ps)
+   * - signoff-5's routed layout, func, slow
+     - -7.5, -2.9
+     - -7.5, -2.9
+   * - signoff-5's routed layout, func, fast (constraints read before the parasitics)
+     - +295.8, -16.5
+     - hold -16.5
+   * - signoff-7's layout, func, slow
+     - +11.9, +20.5
+     - +11.9, +20.5
+   * - signoff-7's layout, func, fast (constraints read before the parasitics)
+     - +280.3, +2.9
+     - +275.1, +6.7
+   * - signoff-7's layout, func, fast (parasitics read first, as sign-off does)
+     - +275.1, +6.7
+     - +275.1, +6.7
+   * - signoff-7's layout, shift, fast (parasitics read first)
+     - hold +10.3
+     - hold +6.7 (``s_axis_tdata[40]``)
+
+Mode func matches sign-off exactly once the parasitics are read before
+the constraints (the port budgets take their reference register from the
+clock's arrivals as they are read). Mode shift at the fast corner still
+reads 3.6 ps optimistic on an input path, for a reason not yet found, so
+the script is not part of the stage: a trigger that is optimistic could
+leave a miss unrepaired.
