@@ -142,3 +142,47 @@ clock's arrivals as they are read). Mode shift at the fast corner still
 reads 3.6 ps optimistic on an input path, for a reason not yet found, so
 the script is not part of the stage: a trigger that is optimistic could
 leave a miss unrepaired.
+
+Release folder summary
+----------------------
+
+The restarted run's ``summary.txt`` (``build/release/r13``), base part; its narrowed
+steps were stopped on purpose, since the narrowed block's detailed route
+was running in a scratch folder from signoff-6's layout (run narrow-4) and
+the machine holds one detailed route at a time; they fail for want of a
+narrowed layout::
+
+    note: the working tree has uncommitted changes; they are not in this run
+    sign-off of commit 776ff32e7fa40ad0cfad1a00754b5a48e32481fc, 10 threads, started 2026-12-22T01:13:55Z
+    resuming the build in build/release/r13/src, begun at commit d494fe0126ff76e31517301aa1d567cd2a9f2650; stages whose inputs changed since are built again
+    == dictionary: make dictionary
+       dictionary: PASS in 0 s, log build/release/r13/dictionary.log
+    == flow: make final NUM_CORES=10
+       flow: PASS in 0 s, log build/release/r13/flow.log
+    == signoff: signoff run signoff/bdec.toml --record
+       signoff: PASS in 1740 s, log build/release/r13/signoff.log
+    SIGNOFF PASS bdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    == scan_sim: make scan_sim SCAN_NETLIST=build/flow/results/asap7/bdec/base/6_final.v
+       scan_sim: PASS in 68 s, log build/release/r13/scan_sim.log
+    == xcheck: make xcheck
+       xcheck: PASS in 0 s, log build/release/r13/xcheck.log
+    == gatesim: make gatesim GATESIM_NETLIST=build/flow/results/asap7/bdec/base/6_final.v
+       gatesim: PASS in 118 s, log build/release/r13/gatesim.log
+    == vt_mix: make target_vt_mix
+       vt_mix: PASS in 5 s, log build/release/r13/vt_mix.log
+    == utilization: make target_utilization
+       utilization: PASS in 5 s, log build/release/r13/utilization.log
+    == skew_slow: make target_skew_slow TARGET_SPEF_SLOW=build/signoff/bdec/parasitics/SS.spef
+       skew_slow: PASS in 82 s, log build/release/r13/skew_slow.log
+    == skew_typical: make target_skew_typical TARGET_SPEF_TYPICAL=build/signoff/bdec/parasitics/TT.spef
+       skew_typical: PASS in 101 s, log build/release/r13/skew_typical.log
+    == skew_fast: make target_skew_fast TARGET_SPEF_FAST=build/signoff/bdec/parasitics/FF.spef
+       skew_fast: PASS in 101 s, log build/release/r13/skew_fast.log
+    == idle_power: make target_idle_power TARGET_SPEF_TYPICAL=build/signoff/bdec/parasitics/TT.spef
+       idle_power: PASS in 1045 s, log build/release/r13/idle_power.log
+    == throughput: scripts/targets/throughput.sh build/targets/throughput
+       throughput: PASS in 88 s, log build/release/r13/throughput.log
+    == views_base: make views VIEWS_NAME=base VIEWS_RELEASE=/work/main/build/release/r13 NUM_CORES=10
+       views_base: PASS in 730 s, log build/release/r13/views_base.log
+    == narrow_flow: make narrow_final NUM_CORES=10 NARROW_BASE_ODB=build/flow/results/asap7/bdec/base/6_final.odb NARROW_BASE_FLOORPLAN_ODB=build/flow/results/asap7/bdec/base/2_1_floorplan.odb
+       narrow_flow: FAIL (exit 143) in 16 s, log build/release/r13/narrow_flow.log
