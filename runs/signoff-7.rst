@@ -139,9 +139,13 @@ hold read -214.1 ps on signoff-5's layout), against sign-off's figures:
 Mode func matches sign-off exactly once the parasitics are read before
 the constraints (the port budgets take their reference register from the
 clock's arrivals as they are read). Mode shift at the fast corner still
-reads 3.6 ps optimistic on an input path, for a reason not yet found, so
-the script is not part of the stage: a trigger that is optimistic could
-leave a miss unrepaired.
+reads 3.6 ps optimistic: sign-off's worst shift hold there is
+``s_axis_tdata[40]`` to ``u_bit_unpacker/slot_data[1][40]$_DFFE_PP_/D``
+(+6.7 ps, its input delay referenced to
+``u_dict_port/beat_data[37]$_DFF_P_/CLK``), and the scratch session finds
+no path from that port at all (``No paths found``), for a reason not yet
+found. So the script is not part of the stage: a trigger that is
+optimistic could leave a miss unrepaired.
 
 Release folder summary
 ----------------------
