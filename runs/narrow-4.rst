@@ -4,9 +4,9 @@ narrow-4: the narrowed block from signoff-6's layout to global routing
 ``make narrow_route`` with ``NARROW_DIR=build/narrow14`` (a scratch
 folder), 5 threads, on commit 49a40eb's narrowed flow (the history row of
 run narrow-3), from signoff-6's routed database (``6_final.odb``, after its
-ECO round) and floorplan database. It was stopped on purpose before the
-detailed route, since the base's ECO route of run signoff-7 held 38 GB of
-the machine's 47 at the time.
+ECO round) and floorplan database. It was first stopped on purpose before
+the detailed route, since the base's ECO route of run signoff-7 held 38 GB
+of the machine's 47 at the time.
 
 Strip, floorplan and placement::
 
@@ -43,7 +43,21 @@ Strip, floorplan and placement::
      - 128.8 to 26.1 ps; setup +34.4 ps, hold +9.93 ps
 
 The narrowed block reaches the routing stage with more slack and less wire
-than the base. Its detailed route, ECO stage, sign-off
+than the base.
+
+Detailed route
+--------------
+
+Started again at 01:50 UTC (``make narrow_route``, 11 threads) once the
+base's ECO routes of run signoff-7 were done, from the same global route.
+Violations after each iteration, against the base's routing stage (signoff-5,
+12 threads)::
+
+    narrowed: 34,747 (35 min)   6,853 (38 min)   ...
+    base:     30,640 (33 min)   4,948 (36 min)   3,936 (18 min)   171   6   1   1   0 (97 min in all)
+
+The route was still in its third iteration when the session's time ran
+out; whether it ended is not recorded here. Its ECO stage, sign-off
 (``signoff/bdec_narrow.toml``), kept-pin check and views have not run.
 
 The globally routed narrowed block (``make picture`` on this run's
