@@ -53,11 +53,11 @@ base's ECO routes of run signoff-7 were done, from the same global route.
 Violations after each iteration, against the base's routing stage (signoff-5,
 12 threads)::
 
-    narrowed: 34,747 (35 min)   6,853 (38 min)   ...
+    narrowed: 34,747 (35 min)   6,853 (38 min)   5,293   336   40   2   2   0 (111 min in all, peak 33.9 GB)
     base:     30,640 (33 min)   4,948 (36 min)   3,936 (18 min)   171   6   1   1   0 (97 min in all)
 
-The route was still in its third iteration when the session's time ran
-out; whether it ended is not recorded here. Its ECO stage, sign-off
+The narrowed block routes with no violation (``5_2_route.odb`` in the
+scratch folder; fill cells followed). Its ECO stage, sign-off
 (``signoff/bdec_narrow.toml``), kept-pin check and views have not run.
 
 The globally routed narrowed block (``make picture`` on this run's
