@@ -122,9 +122,14 @@ for corner in slow typical fast; do
   fi
   step skew_$corner make target_skew_$corner TARGET_SPEF_$(echo $corner | tr a-z A-Z)=$file
 done
+# The idle-power run (17 minutes on one thread in run signoff-7) goes on
+# beside the throughput bench and the base views; the narrowed block waits
+# for it.
 typical=$(spef typical)
+idle_pid=
 if [ -n "$typical" ]; then
-  step idle_power make target_idle_power TARGET_SPEF_TYPICAL=$typical
+  step idle_power make target_idle_power TARGET_SPEF_TYPICAL=$typical &
+  idle_pid=$!
 else
   echo "   idle_power: FAIL, no typical parasitics under build/signoff" | tee -a "$summary"
   failed=1
@@ -149,6 +154,12 @@ need() {
 
 need views_base $results/6_final.odb $results/6_final.gds build/signoff/bdec/report.json &&
   step views_base make views VIEWS_NAME=base VIEWS_RELEASE="$work" NUM_CORES="$cores"
+
+# A step run in the background reports its verdict in the summary; its exit
+# status counts here.
+if [ -n "$idle_pid" ]; then
+  wait "$idle_pid" || failed=1
+fi
 
 # NARROWED BLOCK
 

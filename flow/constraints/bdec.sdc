@@ -130,7 +130,14 @@ if {$sdc_mode eq "shift"} {
     # Each runs a long wire from its pin to the first flop of its chain,
     # whose extracted delay came out shorter than the global route's, and
     # five of them missed hold by up to 13.7 ps at FF (run hold-1).
-    set_input_delay {*}$core_outside -min -20 [get_ports {scan_in[*]}]
+    # The ECO stage times extracted parasitics, so the estimate that this
+    # margin covers is gone there: it sets ::bdec_sdc_extracted and the scan
+    # inputs get the same hold edge as in sign-off's modes. In run signoff-7
+    # the margin alone cost an ECO round of 60 minutes (6 cells for a
+    # scan_in[13] hop that read -3.5 ps here and passed sign-off).
+    if {![info exists ::bdec_sdc_extracted] || !$::bdec_sdc_extracted} {
+      set_input_delay {*}$core_outside -min -20 [get_ports {scan_in[*]}]
+    }
   } else {
     port_budget $core_outside $control_inputs $scan_outputs $half_period
   }

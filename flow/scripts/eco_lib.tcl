@@ -21,6 +21,8 @@ proc eco_via_resistance {} {
 
 proc eco_constraints {} {
   set ::clock_tree_built 1
+  # Timed on extraction: no margin for global-route estimates (bdec.sdc)
+  set ::bdec_sdc_extracted 1
   read_sdc $::env(BDEC_SDC)
   set_propagated_clock [all_clocks]
 }
