@@ -206,7 +206,7 @@ $(NARROW_STAMPS)/grt.sum: $(NARROW_STAMPS)/cts.sum FORCE
 	$(call stamp,grt,$< $(GRT_FILES),$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/route.sum: $(NARROW_STAMPS)/grt.sum FORCE
-	$(call stamp,route,$< $(ROUTE_FILES),$(NARROW_STAMPS))
+	$(call stamp,route,$< $(ROUTE_FILES) flow/scripts/narrow_escape.tcl,$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/eco.sum: $(NARROW_STAMPS)/route.sum FORCE
 	$(call stamp,eco,$< $(ECO_FILES),$(NARROW_STAMPS))
@@ -243,6 +243,7 @@ $(NARROW_STAMPS)/grt.done: $(NARROW_STAMPS)/grt.sum $(NARROW_STAMPS)/cts.done
 
 $(NARROW_STAMPS)/route.done: $(NARROW_STAMPS)/route.sum $(NARROW_STAMPS)/grt.done
 	$(NARROW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/narrow_escape.tcl RUN_LOG_NAME_STEM=5_4_narrow_escape
 	cp $(NARROW_RESULTS)/5_route.odb $(NARROW_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
