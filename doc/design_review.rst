@@ -126,7 +126,11 @@ of signoff-5, built without its ECO stage, -5.5, +209.4, +95.6 and
        starts a channel east of the centre row, ending 33.9 um west of the
        narrowed core edge, and the tree stage's and the routing stage's
        global routes have no overflow (runs narrow-3, narrow-4). The
-       narrowed block has not been detail-routed
+       narrowed block detail-routes with no violation (run narrow-4), and
+       a sign-off run of that layout before its ECO stage passes every
+       layout check, with IR drop of 1.46% (VDD) and 1.53% (VSS), and
+       fails only hold by up to 11.3 ps (run narrow-5). It is not yet
+       signed off.
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.
