@@ -481,12 +481,12 @@ Area is the standard-cell area without taps, as placed.
      - 74,738
      - 9,874
    * - `narrow-4 <narrow-4.rst>`_
-     - Narrowed block from signoff-6's layout with the history row of narrow-3, through the routing stage's global route and repair (detailed route not run)
+     - Narrowed block from signoff-6's layout with the history row of narrow-3, through the routing stage (detailed route: 34,747 to 0 violations in 8 iterations)
      - +36.8 (global route)
      - not read
      - +10.0 (global route)
      - 0 (global route)
-     - not routed
+     - 0 (detailed route)
      - not counted
      - not counted
    * - `signoff-7 <signoff-7.rst>`_
@@ -497,4 +497,13 @@ Area is the standard-cell area without taps, as placed.
      - 0 (global route)
      - 0
      - not counted
+     - not counted
+   * - `narrow-5 <narrow-5.rst>`_
+     - narrow-4's routed layout: names escaped for the ECO stage's extraction; final stage and a first narrowed sign-off run, before any ECO round (fails hold and the stale die goals)
+     - +12.8 (extracted, SS)
+     - 0
+     - -11.3 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 73,683
      - not counted
