@@ -59,20 +59,23 @@ inputs is missing.
 The kit has one set of extraction rules for every corner, so the slow and
 the fast SPEF are one extraction. We extract it rather than take the flow's
 file, so that it belongs to the database that the views come from, which for
-an ECO need not have a SPEF. On the base of run signoff-3 it equals the
-flow's ``6_final.spef`` and sign-off's extraction apart from the header, and
-the sessions reproduce sign-off's worst setup and hold at SS in both modes,
-and its worst hold at FF in ``func``, to 0.1 ps (run views-1). The manifest says whether
-sign-off judged the same database and GDS.
+an ECO need not have a SPEF. On the signed-off base of run signoff-7 it
+equals the flow's ``6_final.spef`` and sign-off's extraction apart from the
+header, and the mode sessions reproduce sign-off's worst setup and hold at
+SS in both modes to 0.1 ps. Sign-off's worst hold at FF (+6.7 ps) starts at
+the port ``s_axis_tdata[40]``. The model sessions time the ports without
+their driving cells, and the functional one at FF reads +3.7 ps, on a path
+that its log does not name. The manifest says whether sign-off judged the
+same database and GDS, and for run signoff-7 it finds both.
 
-The figures below come from the views of the signoff-3 base (run views-1),
-whose netlist predates ``m_axi_aresetn``. Figures that rest on the SRAMs'
-typical-only views are estimates.
+The figures below come from the views of the signed-off base, which
+``make views`` built in run signoff-7 on the frozen netlist (read in run
+views-2). Figures that rest on the SRAMs' typical-only views are estimates.
 
 Pins
 ----
 
-Every signal pin lies on the outline (run views-1):
+Every signal pin lies on the outline (run signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +87,8 @@ Every signal pin lies on the outline (run views-1):
      - 254
      - ``s_axis_*``, ``s_axil_*``, ``lite_rst_n``
    * - North
-     - 180
-     - ``m_axi_ar*``, ``m_axi_r*``
+     - 181
+     - ``m_axi_ar*``, ``m_axi_r*``, ``m_axi_aresetn``
    * - East
      - 147
      - ``m_axis_*``
@@ -94,8 +97,8 @@ Every signal pin lies on the outline (run views-1):
      - ``clk``, ``core_rst_n``, ``lite_clk_en``, ``irq``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
 
-The frozen RTL adds ``m_axi_aresetn`` on the north edge. In the narrowed
-outline only the east pins move, in the same order and spacing.
+In the narrowed outline only the east pins move, in the same order and
+spacing.
 
 Clocks
 ------
@@ -107,45 +110,51 @@ Clocks
   arcs include the insertion delay from the ``clk`` pin, and the pin has
   minimum and maximum clock-tree-path arcs that a tree builder reads as the
   block's insertion delay. Measured from the pin with no driver ahead of
-  it (run views-1):
+  it (run signoff-7):
 
   .. list-table::
      :header-rows: 1
 
      * - Corner
-       - Mean arrival at the 8,343 register and SRAM clock pins
+       - Mean arrival at the 8,279 register and SRAM clock pins
        - Earliest
        - Latest
+       - Clock-tree-path arcs, rising, minimum and maximum
      * - SS
-       - 495.8 ps
-       - 458.6 ps
-       - 564.2 ps
+       - 538.2 ps
+       - 512.8 ps
+       - 577.1 ps
+       - 500.1 and 585.5 ps
      * - FF
-       - 301.5 ps
-       - 280.9 ps
-       - 368.8 ps
+       - 326.3 ps
+       - 311.7 ps
+       - 362.9 ps
+       - 306.4 and 366.9 ps
 
-  Sign-off's mean at SS, 529.9 ps, includes the ``BUFx4`` that its SDC puts
-  ahead of every input. At the top that stage is the top's own last clock
-  buffer, which the top's timing counts itself.
+  Sign-off's mean at SS, 571.8 ps (run signoff-7), includes the ``BUFx4``
+  that its SDC puts ahead of every input, and it is taken over the flops on
+  ``clk`` alone, without the SRAMs and the registers on ``lite_clk``. At the
+  top that stage is the top's own last clock buffer, which the top's timing
+  counts itself.
 * ``lite_clk_en`` must be high in exactly those ``clk`` cycles that end with
   an AXI4-Lite clock edge (every second cycle for a 400 MHz ``lite_clk``).
   The block gates ``clk`` with it in ``u_lite_clock_gate`` and the AXI4-Lite
   ports are sampled and launched on that gated clock. The AXI4-Lite master at
   the top must run on the same phase, because the block cannot see it.
 * ``lite_clk_en`` is the gate's enable, timed against ``clk`` at the pin
-  with half a period of budget. In the models it may arrive up to 163.6 ps
-  after the ``clk`` edge at the pin at SS and must hold until 219.5 ps after
-  it (148.9 ps at FF).
+  with half a period of budget. In the models it may arrive up to 205.2 ps
+  after the ``clk`` edge at the pin at SS and must hold until 263.2 ps after
+  it (144.0 and 170.5 ps at FF, run signoff-7).
 * A clock generated inside a block has no pin in a timing model, so the
   models time the AXI4-Lite ports against ``clk`` at the pin. The block
   takes and launches them only at edges where ``lite_clk_en`` was high, so
   the top gives paths between its AXI4-Lite master on ``lite_clk`` and these
   pins two ``clk`` cycles for setup and the normal edge for hold
   (``set_multicycle_path 2 -setup`` and ``1 -hold``, ``-end`` toward the
-  block and ``-start`` away from it). The check of run views-1 gave the same
-  effect by a budget one ``clk`` period and 35 ps (the larger uncertainty)
-  smaller.
+  block and ``-start`` away from it). The views' own check (run signoff-7)
+  gives the same effect with input and output delays 1,215 ps smaller, one
+  ``clk`` period less the 35 ps by which the AXI4-Lite setup uncertainty is
+  larger.
 * No clock is asynchronous to ``clk``. The block has no synchronizers.
 
 Timing models
@@ -156,9 +165,34 @@ the SDC's derates aside, the inputs have no driving cell, and each arc keeps
 one delay, the latest at that corner. The top can give the block's delay
 arcs the block's own 5% derate, but the setup and hold arcs cannot carry the
 derates on the block's clock tree. Timed in a top of its own and compared
-port by port with sign-off, the models came out up to 117 ps optimistic for
-setup at SS and 41 ps for hold at FF at the block's inputs, and up to 58 ps
-pessimistic for setup at its outputs (run views-1).
+port by port with sign-off (run signoff-7), the models' slacks differ
+from sign-off's as below. A positive difference means that the model is
+optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ports
+     - Model minus sign-off
+   * - Setup at SS
+     - 160 inputs
+     - -117.9 to +123.4 ps, mean +83.2 ps
+   * - Setup at SS
+     - 235 outputs
+     - -60.3 to -38.8 ps, mean -53.9 ps
+   * - Hold at FF
+     - 324 inputs
+     - -9.0 to +43.3 ps, mean +38.1 ps
+   * - Hold at FF
+     - 235 outputs
+     - -8.9 to +132.1 ps, mean +0.1 ps
+
+The two inputs that come out pessimistic for setup are on the AXI4-Lite
+port (``s_axil_araddr[11]`` by 117.9 ps and ``s_axil_arvalid`` by 112.7 ps),
+with more than 1 ns of slack in both. Sign-off's figure for an input is the
+worst of the endpoints whose worst path starts at it, so it can miss the
+input's own worst path. These two were not traced further.
 
 The top must therefore keep to the specification's port budget at every
 port, since sign-off has proved the block's side of each budget with its
@@ -175,10 +209,28 @@ Resets
   clock.
 * ``core_rst_n`` has half a ``clk`` period of budget, ``lite_rst_n`` the
   AXI4-Lite budget and ``m_axi_aresetn`` the dictionary request budget, each
-  from the mean clock arrival. The models give ``core_rst_n`` up to
-  146.8 ps after the ``clk`` edge at the pin at SS and hold until 315.3 ps
-  after it (215.6 ps at FF). The views of run views-1 have no
-  ``m_axi_aresetn``, so its arcs come with the frozen RTL's views.
+  from the mean clock arrival. The models time ``core_rst_n`` and
+  ``m_axi_aresetn`` from the ``clk`` edge at the pin (run signoff-7):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pin
+       - Latest arrival, SS
+       - Held until, SS
+       - Latest arrival, FF
+       - Held until, FF
+     * - ``core_rst_n``
+       - 88.2 ps
+       - 413.8 ps
+       - 71.7 ps
+       - 264.0 ps
+     * - ``m_axi_aresetn``
+       - 111.0 ps
+       - 415.6 ps
+       - 97.8 ps
+       - 261.7 ps
+
 * ``m_axi_aresetn`` must be driven by the reset of the shared dictionary
   memory, because it alone clears the count of dictionary beats owed and the
   AR request register. The engine's two resets may then be applied alone or
@@ -193,17 +245,24 @@ Scan
 * ``scan_en`` is held low in ``func``, where the SDC holds it by case
   analysis, and high in ``shift``. It reaches every scan flop and clock gate
   and has 5 ns inside the block, so it must settle in the first half of a
-  10 ns shift cycle.
+  10 ns shift cycle. Because each mode holds it constant, it has no arc in
+  any model.
 * In ``shift`` ``clk`` runs at 10 ns, and every port has half the period
   from the mean clock arrival (``bdec_shift.sdc``). The 16 chains run from
   ``scan_in[i]`` to ``scan_out[i]``. The top times the chains with the shift
   models.
-* Hold on the scan inputs is still open. Sign-off finds -8.6 ps at SS and
-  -6.0 ps at FF on paths from ``scan_in[6]`` (runs signoff-3 and views-1),
-  so until that is fixed a scan input must change no earlier than 8.6 ps
-  after the block's mean clock arrival, where the budget allows 0 ps. In the
-  models a scan input holds until up to 449.7 ps after the ``clk`` edge at
-  the pin at SS and 268.6 ps at FF (run views-1).
+* Sign-off passes hold in both modes at every corner, at worst +6.7 ps at
+  FF (run signoff-7). On the scan inputs its worst hold is +26.2 ps at FF
+  (``scan_in[13]``) and +32.0 ps at SS (``scan_in[12]``), so a scan input
+  may change at the block's mean clock arrival, the budget's hold edge, as
+  every other port may.
+* In the models a scan input may arrive up to 256.3 ps after the ``clk``
+  edge at the pin at SS (``scan_in[14]``, 193.7 ps at FF) and must hold
+  until up to 442.2 ps after it (``scan_in[9]``, 255.2 ps at FF). A scan
+  input that changes at the mean arrival at FF (326.3 ps) thus keeps 63.1
+  to 92.5 ps of hold slack in the models, with the 8 ps uncertainty, which
+  is 35 to 43 ps more than sign-off finds (run signoff-7). The shift models
+  have the same scan arcs as the functional ones.
 
 Dictionary
 ----------
@@ -231,12 +290,14 @@ Power and IR drop
 
 * The block's supply pins are its M9 straps. Sign-off's static drop assumes
   bumps at a 50 um pitch for each rail landing directly on those straps.
-* The block takes 1.95% of the 2% budget on VSS (13.6 mV, at
-  ``u_code_limits``) and 1.86% on VDD (13.0 mV), with each SRAM at 2.5 mW
-  (run signoff-3). That leaves 0.05% on VSS and 0.14% on VDD for any level
-  between the bumps and the block, so the chip must land its bumps on the
-  block's straps at that pitch and put no grid level in between.
-* Power on the workload at TT with extracted parasitics (run signoff-3):
+* The base block takes 1.59% of the 2% budget on VSS (11.1 mV) and 1.49%
+  on VDD (10.4 mV), with each SRAM at 2.5 mW (run signoff-7). That leaves
+  0.41% on VSS and 0.51% on VDD for any level between the bumps and the
+  block, so the chip must land its bumps on the block's straps at that
+  pitch. The narrowed block's first sign-off run, before its ECO round, read
+  1.53% (10.7 mV) on VSS and 1.46% (10.2 mV) on VDD (run narrow-5); its
+  signed-off figures replace these once it is signed off.
+* Power on the workload at TT with extracted parasitics (run signoff-7):
 
   .. list-table::
      :header-rows: 1
@@ -244,22 +305,25 @@ Power and IR drop
      * - Figure
        - Power
      * - Whole block, busy
-       - 82.7 mW
+       - 83.4 mW (narrowed, before its ECO round: 82.0 mW, run narrow-5)
      * - 13 SRAMs, estimate
        - 62.5 mW
      * - Standard cells, busy: clock network, sequential, combinational
-       - 20.2 mW: 10.6, 8.1 and 1.5 mW
+       - 20.9 mW: 11.4, 8.0 and 1.5 mW
      * - Leakage
        - 1.8 mW
      * - Standard cells, idle with clocks running
-       - 0.831 mW, 4.2% of the busy 19.97 mW measured the same way
+       - 1.073 mW, 5.2% of the busy 20.728 mW measured the same way (own
+         script)
 
 Outline change
 --------------
 
 The base floorplan keeps every macro and every north or south pin west of the
-narrowed outline's edge at 8/9 of the width. The narrowed die is 320.296 by
-165.624 um, the base die less a full-height strip of 39.312 um on the east.
+narrowed outline's edge at 8/9 of the width. The narrowed die is 321.916 by
+165.624 um, the base die less a full-height strip of 37.692 um on the east:
+the frozen netlist at 54% of the narrowed core (specification, Narrowed
+outline).
 North, south and west pins keep their exact places, layers and shapes. The
 east pins move west by the strip, in the same order and spacing.
 ``make kept_pins`` compares the two layouts pin by pin. The narrowed block's

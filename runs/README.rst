@@ -507,3 +507,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 73,683
      - not counted
+   * - `views-2 <views-2.rst>`_
+     - Hand-off views of signoff-7, built by its ``make views`` and read in place
+     - +11.9 (extracted, as sign-off)
+     - not read
+     - +20.5 (extracted, as sign-off); +3.7 at FF in the model session, where sign-off has +6.7
+     - not read
+     - not read
+     - not counted
+     - not counted
