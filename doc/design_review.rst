@@ -12,10 +12,10 @@ on the placed scan netlist and on the final netlists of runs signoff-2 and
 signoff-3, from all-ones, all-zeros and random starts, and fails on the DR-1
 fault put back (run checks-1). The clean builds give sign-off's ir check
 (DR-9; VSS 1.97% and VDD 1.54% in signoff-4, 1.59% and 1.49% in
-signoff-5, signoff-6 and signoff-7), the counts on the final layout (DR-10) and loop
+signoff-5, signoff-6, signoff-7 and signoff-8), the counts on the final layout (DR-10) and loop
 timing after extraction (DR-11). The narrowed floorplan (DR-8) has run on
 the layouts of signoff-3 (run narrow-1), signoff-5 (runs narrow-2 and
-narrow-3) and signoff-6 (run narrow-4). The loop
+narrow-3) and signoff-6 (runs narrow-4 and narrow-5). The loop
 stages' slack at SS was +48.0, +281.8, +219.8 and +827.2 ps as placed
 (run place-5), -10.8, +131.8, +60.3 and +764.0 ps with sign-off's extracted
 parasitics of signoff-2, +50.2, +173.1, +145.3 and +748.5 ps with those
@@ -23,8 +23,9 @@ of signoff-3, +43.8, +170.7, +159.1 and +699.5 ps with those of
 signoff-4, the frozen RTL, -7.5, +208.4, +96.6 and +574.2 ps with those
 of signoff-5, built without its ECO stage, -5.5, +209.4, +95.6 and
 +574.3 ps with those of signoff-6, after one ECO round, and +13.7, +209.7,
-+93.9 and +574.5 ps with those of signoff-7, the signed-off layout
-(``make report_final``).
++93.9 and +574.5 ps with those of signoff-7, and +14.9, +209.4, +95.4
+and +574.2 ps with those of signoff-8, the clean build that signs the base
+off (``make report_final``).
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,8 @@ of signoff-5, built without its ECO stage, -5.5, +209.4, +95.6 and
        VSS and from 1.81% to 1.51% on VDD; sign-off's check on the frozen
        RTL's layout with that grid passes with VSS 1.59% at
        ``clock_balance_202`` (154.9, 96.7 um) and VDD 1.49% (run
-       signoff-5), 0.41 points under the limit
+       signoff-5), 0.41 points under the limit, and the same in the clean
+       build of run signoff-8 (VSS 1.59%, 11.1 mV, and VDD 1.49%)
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a
@@ -180,7 +182,7 @@ of signoff-5, built without its ECO stage, -5.5, +209.4, +95.6 and
        ECO stage's repair finds but which stands because that stage was
        stopped (runs signoff-5, eco-4); in signoff-6, after an ECO round
        whose pin swap gave 2 ps, it misses by 5.5 ps; in signoff-7 the
-       ECO stage's Vt swap closes it at +13.7 ps, and sign-off passes
+       ECO stage's Vt swap closes it at +13.7 ps (+14.9 ps in signoff-8), and sign-off passes
 
 Second review
 -------------

@@ -498,6 +498,15 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - not counted
      - not counted
+   * - `signoff-8 <signoff-8.rst>`_
+     - Clean checkout of 70e1bfa, unbroken: one ECO round routed clean, SIGNOFF PASS in both modes, every own script and the base views pass
+     - +12.1 (extracted, SS)
+     - 0
+     - +5.7 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 74,732
+     - not counted
    * - `narrow-5 <narrow-5.rst>`_
      - narrow-4's routed layout: names escaped for the ECO stage's extraction; final stage and a first narrowed sign-off run, before any ECO round (fails hold and the stale die goals)
      - +12.8 (extracted, SS)

@@ -1,5 +1,5 @@
 narrow-5: the narrowed layout's parasitics, and its first sign-off run
-=====================================================================
+======================================================================
 
 Scratch steps on run narrow-4's routed database (``build/narrow14``, from
 signoff-6's layout), by hand, on commit 70e1bfa's scripts, while the clean

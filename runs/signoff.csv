@@ -13,15 +13,15 @@ bdec,bench_reset_outstanding_bursts,2
 bdec,bench_split_bursts,29
 bdec,bench_work_end_ns,41056.9
 bdec,bench_work_start_ns,58.125
-bdec,cell_area_um2,9874.17
+bdec,cell_area_um2,9873.3
 bdec,core_area_um2,57404.8
 bdec,die_area_um2,59559.7
 bdec,excepted_endpoints,0
 bdec,exceptions,2
-bdec,hold_slack_ns,0.006702
+bdec,hold_slack_ns,0.005723
 bdec,period_ns,1.25
-bdec,power_mw,83.4379
-bdec,setup_slack_ns,0.011938
+bdec,power_mw,83.4383
+bdec,setup_slack_ns,0.012149
 bdec,synth_cells,70807
 bdec,timed_endpoints,37634
-bdec,wire_length_um,719833
+bdec,wire_length_um,719797
