@@ -18,7 +18,8 @@
 #    utilization, idle power and throughput.
 # 5. Writes the base's hand-off views (make views, VIEWS_NAME=base).
 # 6. Builds the narrowed block from the base's routed database (make
-#    narrow_final), runs signoff run signoff/bdec_narrow.toml on it, recorded
+#    narrow_final; its stages up to the global route go on beside steps 3 to
+#    5), runs signoff run signoff/bdec_narrow.toml on it, recorded
 #    on the same rule under its own name in runs/signoff.csv, the kept-pin
 #    check, and the own scripts that judge a layout or a netlist. Throughput
 #    and the four-state reset run are RTL runs, which both outlines share.
@@ -82,11 +83,38 @@ else
 fi
 cd "$work/src"
 
+# A step whose inputs are missing is not started, and fails.
+need() {
+  local name=$1
+  shift
+  local file
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "   $name: FAIL, $file does not exist" | tee -a "$summary"
+      failed=1
+      return 1
+    fi
+  done
+}
+
 step dictionary make dictionary
 step flow make final NUM_CORES="$cores"
 flow_ok=$?
 
 results=build/flow/results/asap7/bdec/base
+narrow=build/narrow/results/asap7/bdec/narrow
+
+# The narrowed block's stages up to its global route read only the base's
+# routed database and floorplan, so they go on beside the base's sign-off,
+# own scripts and views (about 50 minutes in run signoff-8), on their own
+# thread count. Its detailed route (34 GB in run narrow-4) starts only once
+# every base step has ended, since the machine holds one such route at a time.
+narrow_pid=
+if need narrow_grt $results/6_final.odb $results/2_1_floorplan.odb; then
+  step narrow_grt make narrow_grt NUM_CORES="$cores" \
+    NARROW_BASE_ODB=$results/6_final.odb NARROW_BASE_FLOORPLAN_ODB=$results/2_1_floorplan.odb &
+  narrow_pid=$!
+fi
 # The first whole run writes the figures that later runs are compared with.
 record=
 if [ ! -f runs/signoff.csv ] || [ -n "${SIGNOFF_RECORD:-}" ]; then
@@ -136,20 +164,6 @@ else
 fi
 step throughput scripts/targets/throughput.sh build/targets/throughput
 
-# A step whose inputs are missing is not started, and fails.
-need() {
-  local name=$1
-  shift
-  local file
-  for file in "$@"; do
-    if [ ! -f "$file" ]; then
-      echo "   $name: FAIL, $file does not exist" | tee -a "$summary"
-      failed=1
-      return 1
-    fi
-  done
-}
-
 # BASE VIEWS
 
 need views_base $results/6_final.odb $results/6_final.gds build/signoff/bdec/report.json &&
@@ -163,8 +177,16 @@ fi
 
 # NARROWED BLOCK
 
-narrow=build/narrow/results/asap7/bdec/narrow
-need narrow_flow $results/6_final.odb $results/2_1_floorplan.odb &&
+narrow_grt_ok=0
+if [ -n "$narrow_pid" ]; then
+  if wait "$narrow_pid"; then
+    narrow_grt_ok=1
+  else
+    failed=1
+    echo "   narrow_flow: FAIL, not started since narrow_grt failed" | tee -a "$summary"
+  fi
+fi
+[ $narrow_grt_ok -eq 1 ] && need narrow_flow $results/6_final.odb $results/2_1_floorplan.odb &&
   step narrow_flow make narrow_final NUM_CORES="$cores" \
     NARROW_BASE_ODB=$results/6_final.odb NARROW_BASE_FLOORPLAN_ODB=$results/2_1_floorplan.odb
 
