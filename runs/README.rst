@@ -525,3 +525,12 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - not counted
      - not counted
+   * - `signoff-9 <signoff-9.rst>`_
+     - Release build on a new machine: base signed off as in signoff-8; narrowed ECO stopped on DRT-1231, then routed clean with the pin's net routed again
+     - base +12.1; narrowed +10.2 (ECO extraction)
+     - 0.0
+     - base +5.7 at FF; narrowed +8.5 (ECO extraction)
+     - 0
+     - 0
+     - 74,732 base
+     - not counted
