@@ -104,3 +104,35 @@ route, and the second routed clean::
 The resumed ``make signoff`` of commit 486a270 in the same folder keeps
 every flow stage by its content stamp and runs both sign-offs, the own
 scripts and the views again. At the time of this record it has not ended.
+
+Narrowed sign-off
+-----------------
+
+A sign-off run of the narrowed layout as soon as it was written
+(``signoff run signoff/bdec_narrow.toml`` in the release clone, with its own
+output folder, beside the resumed run) passes slack, corners, frozen,
+equivalence, LVS, routing, electrical, clocks, the constraints, the gate-level
+bench and ``rtl``, and fails static IR drop on both rails::
+
+    FAIL  ir           0 of 2 items passed, 1303 s
+            fail drop/VDD: 2.2687 % (at most 2), 15.9 mV at clock_balance_203 (208.386, 72.63)
+            fail drop/VSS: 2.2287 % (at most 2), 15.6 mV at clock_balance_352 (208.386, 72.36)
+
+The average drop is 2.9 mV on each rail, and only 12 pins of the whole
+block lie below 2%. They form two spots, both in the 20 um channel
+between ``u_hist0`` (east edge at x 205.8 um) and ``u_hist1`` (west edge at
+x 225.8 um). At each, four ``BUFx12`` clock cells stand in two rows at a row
+end beside a bank: ``clock_balance_203``, ``clock_balance_201``,
+``clock_balance_55`` and the tree's ``clkbuf_1_1_0_clk_ce`` at x 208.0 to
+209.7 um, y 72.4 to 72.9 um, and ``clock_balance_183``, ``186``, ``320`` and
+``395`` at x 221.9 to 223.7 um, y 31.9 to 32.4 um. Both banks face the
+channel with their pins, so the tree's balancing buffers for their clock
+pins gather there, and each cluster draws a clock buffer's current every
+cycle from a rail stub that is fed from one side only. The rehearsal on
+signoff-6's layout read 1.53% and 1.46% (run narrow-5), where the same
+cells were spread. The miss stands in ``signoff/pending``.
+
+The fix belongs to the narrowed block alone, so that no base stage input
+changes. Either the channel between the history banks gets straps of its
+own in the narrowed floorplan, or the narrowed ECO stage spreads such
+clusters of clock drivers before it routes. Neither is built yet.
