@@ -490,10 +490,11 @@ clean_narrow:
 # HAND-OFF VIEWS
 # The views of a routed database for chip integration, in VIEWS_DIR, one
 # OpenROAD session at a time: GDS, abstract, netlists, parasitics, the SDC of
-# each mode, and a timing model for each mode and corner, each corner in a
-# session of its own. The record of a whole sign-off run (the folder of make
-# signoff, VIEWS_RELEASE) is gathered beside them, and the check compares the
-# models with the timing in VIEWS_SIGNOFF.
+# each mode, and a timing model for each mode and corner with the block's
+# derates added port by port, each corner in a session of its own. The
+# record of a whole sign-off run (the folder of make signoff, VIEWS_RELEASE)
+# is gathered beside them, and the check compares the models with the
+# timing in VIEWS_SIGNOFF.
 # The flow's 6_final.sdc beside the database is in the flow's own mode, so
 # each mode's SDC comes from flow/constraints/bdec.sdc, as in sign-off.
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
@@ -518,7 +519,7 @@ VIEWS_CHECK = $(VIEWS) RUN_SCRIPT=$(CURDIR)/scripts/views/check.tcl RUN_LOG_NAME
 	VIEWS_CORNER=$(1) VIEWS_ABSTRACT=$(VIEWS_OUT)/bdec.lef VIEWS_NETLIST=$(VIEWS_OUT)/bdec.v \
 	VIEWS_FUNC_MODEL=$(VIEWS_OUT)/bdec_func_$(1).lib VIEWS_SHIFT_MODEL=$(VIEWS_OUT)/bdec_shift_$(1).lib \
 	VIEWS_MODE_SDC=$(VIEWS_OUT)/bdec_func.sdc VIEWS_LATENCY=$(VIEWS_OUT)/bdec_func_$(1).latency \
-	VIEWS_SIGNOFF=$(abspath $(VIEWS_SIGNOFF))
+	VIEWS_SLACKS=$(VIEWS_OUT)/bdec_func_$(1).slacks VIEWS_SIGNOFF=$(abspath $(VIEWS_SIGNOFF))
 VIEWS_RECORD = scripts/views/record.sh $(VIEWS_RELEASE) $(VIEWS_SIGNOFF) $(VIEWS_DIR) $(VIEWS_ODB)
 
 .PHONY: views views_record

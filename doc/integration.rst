@@ -48,7 +48,8 @@ inputs is missing.
    * - Timing models
      - ``bdec_func_slow.lib``, ``bdec_func_fast.lib``,
        ``bdec_shift_slow.lib``, ``bdec_shift_fast.lib``
-     - ``write_timing_model``, one corner a session
+     - ``write_timing_model``, one corner a session, with the block's
+       derates added port by port
      - the top's timing with the block as one cell
    * - Sign-off record
      - ``record/``
@@ -160,14 +161,71 @@ Clocks
 Timing models
 -------------
 
-Each model holds nominal delays at its corner. ``write_timing_model`` sets
-the SDC's derates aside, the inputs have no driving cell, and each arc keeps
-one delay, the latest at that corner. The top can give the block's delay
-arcs the block's own 5% derate, but the setup and hold arcs cannot carry the
-derates on the block's clock tree. Timed in a top of its own and compared
-port by port with sign-off (run signoff-7), the models' slacks differ
-from sign-off's as below. A positive difference means that the model is
-optimistic.
+Each model holds the block's delays at its corner with the block's own
+derates folded in (5%, and 10% on the SRAMs). ``write_timing_model`` sets
+the SDC's derates aside, so the model session times every port in the
+mode's constraints without the driving cells, once with the derates and
+once without, and adds the slack that the derates take at a port to that
+port's arcs. The session writes these slacks to ``bdec_MODE_CORNER.slacks``
+beside the model. A Liberty arc has one delay table for max and min, so
+each corner's model carries one side on its clock-to-output arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow model
+     - Fast model
+   * - Setup constraint at an input
+     - larger by the setup slack lost at SS
+     - larger by the setup slack lost at FF
+   * - Hold constraint at an input
+     - larger by the hold slack lost at SS
+     - larger by the hold slack lost at FF
+   * - Clock to output
+     - later by the setup slack lost at SS
+     - earlier by the hold slack lost at FF
+   * - Added in run views-3, functional models
+     - setup +55.6 to +79.4 ps, hold +54.4 to +67.3 ps, clock to output
+       +5.8 to +25.4 ps
+     - setup +33.0 to +45.3 ps, hold +32.7 to +40.4 ps, clock to output
+       -12.9 to -2.8 ps
+
+A loss below zero is not applied, so no arc is less pessimistic than its
+nominal value. The top uses the models as follows:
+
+* Setup at the block's outputs is timed with the slow model and hold with
+  the fast model. The slow model's clock-to-output arcs are optimistic for
+  hold, and the fast model's for setup.
+* The block's arcs hold its derates already, so the top's own derates must
+  not fall on the block's instance. The top sets the instance's cell delay
+  derate to 1.0, early and late (``set_timing_derate -cell_delay``).
+* The inputs have no driving cell, the clock included. The top's own driver
+  counts itself.
+
+Three differences from sign-off remain, and each is optimistic in places:
+
+* Each clock-to-output arc holds the latest path at its corner. An output
+  whose earliest path is much shorter than its latest thus reads better for
+  hold than sign-off finds it, by up to 157.2 ps at FF in run views-3
+  (``s_axis_tready``). For hold at the outputs the top takes the earliest
+  change to be at the mean clock arrival, the budgets' hold edge (0 ps).
+* The block's budgets count from one register's clock arrival, its late
+  arrival for max and its early arrival for min, where the top counts from
+  the mean arrival. The ``.latency`` file names the register and gives both
+  arrivals. In run views-3 the late arrival at SS was 10.4 ps after the
+  mean (17.5 ps for the AXI4-Lite ports) and the early one at FF 8.8 ps
+  before it (4.7 ps). The inputs thus read that much better in the models
+  for setup at SS and hold at FF, and the outputs that much worse.
+* The first flop of scan chain 0 is on ``lite_clk``, whose setup
+  uncertainty is 35 ps larger than that of ``clk``. The models time it on
+  ``clk``, so ``scan_in[0]`` reads 35 ps better for setup.
+
+Timed in a top of its own and compared port by port with sign-off, the
+models' slacks differ from sign-off's as below (run views-3, on the routed
+base of the release build of b457110, which sign-off passed). A positive
+difference means that the model is optimistic. The last column takes out
+what the models leave to the top, the driving cell and the mean's offset.
 
 .. list-table::
    :header-rows: 1
@@ -175,31 +233,39 @@ optimistic.
    * - Check
      - Ports
      - Model minus sign-off
+     - Less the driving cell and the mean's offset
    * - Setup at SS
      - 160 inputs
-     - -117.9 to +123.4 ps, mean +83.2 ps
+     - -191.4 to +58.8 ps, mean +19.2 ps
+     - -219.5 to +35.0 ps, mean -4.1 ps
    * - Setup at SS
      - 235 outputs
-     - -60.3 to -38.8 ps, mean -53.9 ps
+     - -31.7 to -10.3 ps, mean -25.0 ps
+     - -15.2 to -5.0 ps, mean -13.4 ps
    * - Hold at FF
      - 324 inputs
-     - -9.0 to +43.3 ps, mean +38.1 ps
+     - -45.5 to +6.1 ps, mean +1.7 ps
+     - -49.4 to -2.7 ps, mean -5.3 ps
    * - Hold at FF
      - 235 outputs
-     - -8.9 to +132.1 ps, mean +0.1 ps
+     - +7.7 to +157.2 ps, mean +17.1 ps
+     - +17.4 to +166.0 ps, mean +25.2 ps
 
-The two inputs that come out pessimistic for setup are on the AXI4-Lite
-port (``s_axil_araddr[11]`` by 117.9 ps and ``s_axil_arvalid`` by 112.7 ps),
-with more than 1 ns of slack in both. Sign-off's figure for an input is the
-worst of the endpoints whose worst path starts at it, so it can miss the
-input's own worst path. These two were not traced further.
+With the driving cell and the mean's offset taken out, no input reads better
+in the models than in sign-off except ``scan_in[0]``. The AXI4-Lite inputs
+at the low end (``s_axil_araddr[11]`` and ``s_axil_arvalid``) have more
+than 1 ns of slack. Sign-off's figure for an input is the worst of the
+endpoints whose worst path starts at it, so it can miss the input's own
+worst path and make the model look pessimistic there.
 
-The top must therefore keep to the specification's port budget at every
-port, since sign-off has proved the block's side of each budget with its
-derates, and it must not spend slack that the models show beyond the
-budget. For hold at the block's outputs the top takes the earliest change
-at an output to be at the mean clock arrival, which is the budgets' hold
-edge (0 ps).
+The arc figures given above under Clocks, and under Resets and Scan below,
+come from the signoff-7 views, written before the derates were folded in.
+The derated models' setup and hold constraints at those pins are larger by
+the losses above.
+
+The top must still keep to the specification's port budget at every port,
+since sign-off has proved the block's side of each budget, and it must not
+spend slack that the models show beyond the budget.
 
 Resets
 ------

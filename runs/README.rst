@@ -534,3 +534,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 74,732 base
      - not counted
+   * - `views-3 <views-3.rst>`_
+     - Hand-off views of the b457110 build's routed base, with the derates folded into the timing models
+     - +12.1 (extracted, as sign-off)
+     - not read
+     - +14.1 (extracted, as sign-off)
+     - not read
+     - not read
+     - not counted
+     - not counted

@@ -16,6 +16,15 @@ proc note {text} {
   puts $::report $text
 }
 
+# Range and mean of one column of {difference ... port} rows, with the port
+# at the top of the range
+proc spread {rows column} {
+  set sorted [lsort -real -index $column $rows]
+  set values [lmap row $sorted { lindex $row $column }]
+  format "%+.1f to %+.1f ps, mean %+.1f (%s)" [lindex $values 0] [lindex $values end] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end end]
+}
+
 # NETLIST PORTS
 
 set ports {}
@@ -122,7 +131,10 @@ proc count_arcs {model} {
   }
 }
 
-# The shift model is read once the top is linked to the functional one.
+# The top is timed with the last library read that holds the cell, so the
+# functional model comes last.
+read_liberty $shift_model
+count_arcs $shift_model
 read_liberty $func_model
 count_arcs $func_model
 
@@ -153,6 +165,10 @@ close $source
 if {![regexp {mean (-?[0-9.]+) ps} $text -> mean]} {
   fail "$latency_file gives no mean clock arrival"
 }
+set references [dict create]
+foreach {match pin early late} [regexp -all -inline -line {^reference (\S+): early (-?[0-9.]+) ps, late (-?[0-9.]+) ps$} $text] {
+  dict set references $pin [list $early $late]
+}
 set top_sdc $out/work/bdec_top_$corner.sdc
 set source [open $mode_sdc r]
 set text [read $source]
@@ -165,9 +181,14 @@ if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period]
 }
 set lite_shift [expr {($third_edge - $first_edge) / 2.0 * $period - $period - ($lite_uncertainty - $clk_uncertainty)}]
 set file [open $top_sdc w]
+set reference_of [dict create]
 foreach line [split $text \n] {
-  if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-        $line -> direction value clock side options target]} {
+  if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+        $line -> direction value clock side options reference target]} {
+    if {![dict exists $references $reference] || ![regexp {^\[get_ports \{([^\}]*)\}\]$} $target -> port]} {
+      fail "$latency_file gives no arrival at $reference, or $line names no single port"
+    }
+    dict set reference_of $port $side $reference
     if {$clock eq "lite_clk" && $side eq "max"} {
       set value [expr {$value - $lite_shift}]
     }
@@ -182,12 +203,13 @@ foreach line [split $text \n] {
 close $file
 read_sdc $top_sdc
 
-read_liberty $shift_model
-count_arcs $shift_model
+# The models carry the block's derates in their arcs, so the top's derates
+# must not fall on the block's instance a second time.
+set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
 
 # ARCS
 
-# The block's derates apply to the delay arcs, not to setup and hold arcs.
 report_dcalc -from u_block/clk -to u_block/m_axis_tvalid -digits 1
 report_dcalc -from u_block/clk -to u_block/s_axis_tvalid -digits 1
 
@@ -225,8 +247,27 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
     fail "$facts has no port path"
   }
 
+  # The model session's slacks at this corner, derated and then with
+  # sign-off's driving cells as well. Their difference is what the driving
+  # cell explains, which the models leave to the top.
+  set slacks_file [input VIEWS_SLACKS]
+  set session [dict create]
+  set source [open $slacks_file r]
+  set columns [split [gets $source] \t]
+  set derated_column [lsearch $columns ${side}_derated]
+  set driven_column [lsearch $columns ${side}_driven]
+  if {$derated_column < 0 || $driven_column < 0} {
+    fail "$slacks_file has no ${side}_derated or ${side}_driven column"
+  }
+  while {[gets $source line] >= 0} {
+    set fields [split $line \t]
+    dict set session [lindex $fields 0] [list [lindex $fields $derated_column] [lindex $fields $driven_column]]
+  }
+  close $source
+
   set property [dict get {max slack_max min slack_min} $side]
   set differences {input {} output {}}
+  set residuals {input {} output {}}
   set worst {input {} output {}}
   set untimed {}
   dict for {port signoff_slack} $signoff {
@@ -235,8 +276,18 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
       lappend untimed $port
       continue
     }
+    if {![dict exists $session $port] || "-" in [dict get $session $port]} {
+      fail "the model session at $corner has no $side slack at $port"
+    }
+    lassign [dict get $session $port] derated driven
     set direction [dict get $directions $port]
-    dict lappend differences $direction [expr {$model_slack - $signoff_slack}]
+    lassign [dict get $references [dict get $reference_of $port $side]] early late
+    set offset [dict get [list input,max [expr {$late - $mean}] input,min [expr {$mean - $early}] \
+      output,max [expr {$mean - $late}] output,min [expr {$early - $mean}]] $direction,$side]
+    set difference [expr {$model_slack - $signoff_slack}]
+    dict lappend differences $direction $difference
+    dict lappend residuals $direction [list [expr {$difference - ($derated - $driven)}] \
+      [expr {$difference - ($derated - $driven) - $offset}] [expr {$model_slack - $derated - $offset}] $port]
     set previous [dict get $worst $direction]
     if {![llength $previous] || $signoff_slack < [lindex $previous 1]} {
       dict set worst $direction [list $port $signoff_slack $model_slack]
@@ -245,16 +296,41 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
   if {[llength $untimed]} {
     fail "sign-off times [llength $untimed] ports that the model leaves untimed: [lrange $untimed 0 9]"
   }
+
+  # The top counts the budgets from the mean arrival, and the block from one
+  # register's late or early arrival, so the top gains an offset at every
+  # port. With that offset taken out, no port may read better in the model
+  # than in the block's own derated timing. The fast model's clock-to-output
+  # arcs hold the latest path, so hold at the outputs is reported only. The
+  # arrivals are written to 0.1 ps, hence the tolerance.
+  set tolerance 0.5
+  set optimistic {}
   dict for {direction values} $differences {
     if {![llength $values]} {
       continue
     }
     set values [lsort -real $values]
+    set check [dict get {max setup min hold} $side]
     lassign [dict get $worst $direction] port signoff_slack model_slack
     note [format "%s %s at %s, %d %s ports: model minus sign-off %+.1f to %+.1f ps, mean %+.1f; worst in sign-off %s %.1f ps, model %.1f ps" \
-      [dict get {max setup min hold} $side] func $signoff_corner [llength $values] $direction \
+      $check func $signoff_corner [llength $values] $direction \
       [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       $port $signoff_slack $model_slack]
+    set rows [dict get $residuals $direction]
+    note [format "  less the driving cell %s; less also the mean's offset %s" [spread $rows 0] [spread $rows 1]]
+    note [format "  model minus the block's derated slack, less the mean's offset, %s" [spread $rows 2]]
+    if {$check eq "hold" && $direction eq "output"} {
+      continue
+    }
+    set beyond [lsort -real -decreasing -index 2 [lmap row $rows { if {[lindex $row 2] <= $tolerance} continue; set row }]]
+    if {[llength $beyond]} {
+      lappend optimistic [format "%s at %s, %d %s ports, up to %.1f ps (%s)" $check $signoff_corner \
+        [llength $beyond] $direction [lindex $beyond 0 2] [lindex $beyond 0 3]]
+    }
+  }
+  if {[llength $optimistic]} {
+    close $report
+    fail "the model is more optimistic than the block's derated timing: [join $optimistic {; }]"
   }
 }
 close $report
