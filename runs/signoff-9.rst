@@ -118,6 +118,18 @@ bench and ``rtl``, and fails static IR drop on both rails::
             fail drop/VDD: 2.2687 % (at most 2), 15.9 mV at clock_balance_203 (208.386, 72.63)
             fail drop/VSS: 2.2287 % (at most 2), 15.6 mV at clock_balance_352 (208.386, 72.36)
 
+The run ends::
+
+    SIGNOFF FAIL bdec_narrow (not signed off): 27 passed; failed: ir, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+with DRC, the goals (die area, 54.00% utilization) and the mutant check
+among the passes. ``record`` fails because that run had no ``--record`` and
+``runs/signoff.csv`` holds no narrowed row yet; the resumed release run
+records one. In the resumed run the base sign-off again gave ``SIGNOFF PASS
+bdec: 27 passed`` (1,039 s); its narrowed sign-off, own scripts and views
+had not ended when this record was written, and no figure here comes from
+them.
+
 The average drop is 2.9 mV on each rail, and only 12 pins of the whole
 block lie below 2%. They form two spots, both in the 20 um channel
 between ``u_hist0`` (east edge at x 205.8 um) and ``u_hist1`` (west edge at
