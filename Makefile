@@ -200,7 +200,8 @@ NARROW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 NARROW_STRIP_FILES := flow/config.mk flow/narrow.mk flow/constraints/bdec.sdc flow/scripts/narrow_strip.tcl \
 	flow/scripts/narrow_names.tcl \
 	$(NARROW_BASE_ODB) $(NARROW_BASE_FLOORPLAN_ODB)
-NARROW_FLOORPLAN_FILES := $(FLOORPLAN_FILES) flow/scripts/narrow_pins.tcl flow/scripts/narrow_macro_place.tcl
+NARROW_FLOORPLAN_FILES := $(FLOORPLAN_FILES) flow/scripts/narrow_pins.tcl flow/scripts/narrow_macro_place.tcl \
+	flow/scripts/narrow_pdn.tcl
 NARROW_GLOBAL_PLACE_FILES := flow/config.mk flow/narrow.mk flow/scripts/narrow_global_place.tcl \
 	flow/scripts/narrow_place_gp.tcl flow/scripts/narrow_seed_place.tcl
 

@@ -20,6 +20,10 @@ NARROW_OUTLINE ?=
 # narrowed core itself.
 export MACRO_PLACEMENT_TCL = $(BDEC_FLOW)/scripts/narrow_macro_place.tcl
 
+# The base grid with M5 straps at half the pitch, which bounds every rail
+# segment to 2.7 um (flow/scripts/narrow_pdn.tcl, run ir-narrow-1).
+export PDN_TCL = $(BDEC_FLOW)/scripts/narrow_pdn.tcl
+
 # Pins are copied from the base database, not placed again.
 export NARROW_PINS ?=
 export FOOTPRINT_TCL = $(BDEC_FLOW)/scripts/narrow_pins.tcl
