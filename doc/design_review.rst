@@ -147,7 +147,12 @@ off (``make report_final``).
        RTL's layout with that grid passes with VSS 1.59% at
        ``clock_balance_202`` (154.9, 96.7 um) and VDD 1.49% (run
        signoff-5), 0.41 points under the limit, and the same in the clean
-       build of run signoff-8 (VSS 1.59%, 11.1 mV, and VDD 1.49%)
+       build of run signoff-8 (VSS 1.59%, 11.1 mV, and VDD 1.49%).
+       The narrowed layout of run signoff-9 failed the same check, VDD
+       2.27% and VSS 2.23%, at two columns of clock buffers on row ends
+       beside the history banks, 4.5 um from the first M5 strap; the
+       narrowed grid's M5 straps at half pitch take that layout to 1.32%
+       and 1.25% (run ir-narrow-1).
    * - DR-10
      - Hold buffers at SRAM inputs and 8 to 24% growth after the floorplan
        make the as-placed design larger than the floorplan netlist, so a

@@ -623,7 +623,10 @@ Pins, macros and grid
   row, run narrow-2).
 * ``pdn.tcl`` also takes the base core width, so every M5, M7 and M9 strap
   west of the new edge lies where it did in the base. The M6 and M8 straps
-  end at the new edge. The feed points for the drop analysis are printed
+  end at the new edge. The narrowed grid (``narrow_pdn.tcl``) adds an M5
+  pair halfway between the base's, so the core's M5 straps repeat every
+  2.7 um: at 5.4 um a column of clock buffers at a row end beside a history
+  bank dropped 2.27% (run ir-narrow-1). The feed points for the drop analysis are printed
   again by ``make narrow_power_sources`` for ``signoff/bdec_narrow.toml``.
 * From the clock tree on, the narrowed flow uses the base's hooks
   (``flow/backend.mk``), so the same ECO stage can close it.

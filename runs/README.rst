@@ -543,3 +543,12 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - not counted
      - not counted
+   * - `ir-narrow-1 <ir-narrow-1.rst>`_
+     - Narrowed grid with M5 straps at half pitch, rebuilt on signoff-9's routed narrowed layout and judged by sign-off's ir check: VDD 2.27% to 1.32%, VSS 2.23% to 1.25%
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not checked (scratch layouts, drop analysis only)
+     - not counted
+     - not counted
