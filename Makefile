@@ -227,7 +227,7 @@ $(NARROW_STAMPS)/route.sum: $(NARROW_STAMPS)/grt.sum FORCE
 	$(call stamp,route,$< $(ROUTE_FILES) flow/scripts/narrow_escape.tcl,$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/eco.sum: $(NARROW_STAMPS)/route.sum FORCE
-	$(call stamp,eco,$< $(ECO_FILES) flow/scripts/eco_access.tcl,$(NARROW_STAMPS))
+	$(call stamp,eco,$< $(ECO_FILES) flow/scripts/narrow_eco.tcl flow/scripts/eco_access.tcl,$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/final.sum: $(NARROW_STAMPS)/eco.sum FORCE
 	$(call stamp,final,$< $(FINAL_FILES),$(NARROW_STAMPS))
@@ -271,7 +271,7 @@ $(NARROW_STAMPS)/eco.done: $(NARROW_STAMPS)/eco.sum $(NARROW_STAMPS)/route.done
 	for round in $(ECO_ROUNDS); do \
 	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
 	    BDEC_ECO_INPUT=$$input || exit 1; \
-	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/narrow_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    BDEC_ECO_INPUT=$$input || $(call eco_access,$(NARROW_ORFS),$(NARROW_DIR)/logs/asap7/bdec/narrow,$(NARROW_RESULTS)); \
 	  [ ! -f $(NARROW_RESULTS)/5_4_eco.clean ] || break; \
 	  input=5_route.odb; \

@@ -34,4 +34,6 @@ proc detailed_route {args} {
   bdec_detailed_route {*}$args
 }
 
-source [file join [file dirname [info script]] eco.tcl]
+# The narrowed round's own wrapper of eco.tcl (setup repair without buffer
+# removal).
+source [file join [file dirname [info script]] narrow_eco.tcl]
