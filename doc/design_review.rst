@@ -130,8 +130,11 @@ off (``make report_final``).
        narrowed block detail-routes with no violation (run narrow-4), and
        a sign-off run of that layout before its ECO stage passes every
        layout check, with IR drop of 1.46% (VDD) and 1.53% (VSS), and
-       fails only hold by up to 11.3 ps (run narrow-5). It is not yet
-       signed off.
+       fails only hold by up to 11.3 ps (run narrow-5). On the release
+       build (run signoff-10) the narrowed block, on the real narrowed
+       core with this row, routes clean, its ECO stage closes setup and
+       hold, and its sign-off passes every check that judges the layout;
+       its record is not yet written.
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.

@@ -360,9 +360,9 @@ Power and IR drop
   on VDD (10.4 mV), with each SRAM at 2.5 mW (run signoff-7). That leaves
   0.41% on VSS and 0.51% on VDD for any level between the bumps and the
   block, so the chip must land its bumps on the block's straps at that
-  pitch. The narrowed block's first sign-off run, before its ECO round, read
-  1.53% (10.7 mV) on VSS and 1.46% (10.2 mV) on VDD (run narrow-5); its
-  signed-off figures replace these once it is signed off.
+  pitch. The narrowed block, whose grid has M5 straps at half pitch, takes
+  1.21% on VSS (8.5 mV) and 0.89% on VDD (6.2 mV) (run signoff-10), which
+  leaves 0.79% and 1.11%.
 * Power on the workload at TT with extracted parasitics (run signoff-7):
 
   .. list-table::
@@ -371,7 +371,7 @@ Power and IR drop
      * - Figure
        - Power
      * - Whole block, busy
-       - 83.4 mW (narrowed, before its ECO round: 82.0 mW, run narrow-5)
+       - 83.4 mW (narrowed: 82.8 mW, run signoff-10)
      * - 13 SRAMs, estimate
        - 62.5 mW
      * - Standard cells, busy: clock network, sequential, combinational
