@@ -133,8 +133,8 @@ off (``make report_final``).
        fails only hold by up to 11.3 ps (run narrow-5). On the release
        build (run signoff-10) the narrowed block, on the real narrowed
        core with this row, routes clean, its ECO stage closes setup and
-       hold, and its sign-off passes every check that judges the layout;
-       its record is not yet written.
+       hold, its sign-off gives ``SIGNOFF PASS bdec_narrow`` and passes
+       ``--release``, and the kept-pin check passes on both layouts.
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.

@@ -380,7 +380,7 @@ Power and IR drop
        - 1.8 mW
      * - Standard cells, idle with clocks running
        - 1.073 mW, 5.2% of the busy 20.728 mW measured the same way (own
-         script)
+         script; narrowed: 0.957 mW, 4.8% of 20.042 mW, run signoff-10)
 
 Outline change
 --------------

@@ -553,7 +553,7 @@ Area is the standard-cell area without taps, as placed.
      - not counted
      - not counted
    * - `signoff-10 <signoff-10.rst>`_
-     - Release build of de02091: base signed off as in signoff-8; narrowed ECO stopped on RSZ-0074, then closed at 44cfd5c; narrowed sign-off 28 passed, record not yet written
+     - Release build of de02091, resumed at 44cfd5c: base signed off as in signoff-8; narrowed ECO stopped on RSZ-0074, then closed at 44cfd5c; SIGNOFF PASS for both, --release passes on both
      - base +12.1; narrowed +16.4
      - 0.0
      - base +5.7 at FF; narrowed +3.1 at FF

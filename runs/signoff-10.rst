@@ -94,9 +94,45 @@ The resumed ``make signoff`` of commit 44cfd5c in the same folder kept
 every flow stage of both outlines by its content stamp and ran both
 sign-offs, every own script and both views again. Its base sign-off gave
 ``SIGNOFF PASS bdec: 27 passed`` again, and every base own script and the
-base views passed. Its narrowed sign-off (with ``--record``), the narrowed
-own scripts, the kept-pin check and the narrowed views were still running
-when the session ended; no figure here comes from them.
+base views passed. Its narrowed sign-off, with ``--record``, ended::
+
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bdec_narrow: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and the kept-pin check, both narrowed gate-level runs (scan shift and
+reset while idle), the SLVT share, the utilization and the skew at SS
+passed. The session ended during the skew run at TT. The steps from the
+skew at SS on were then run again by hand in the same clone with the same
+commands as ``scripts/signoff.sh`` (their verdicts appended to the run's
+``summary.txt``): skew at SS, TT and FF and the narrowed views passed.
+
+The narrowed idle-power script failed::
+
+    FAIL idle_power .../build/narrow/targets/idle_power/workload.saif annotates only 42.2% of the pins
+
+The narrowed database keeps its names' slashes escaped (``u_lcm\/u_macro``,
+run narrow-5), and the script's renaming for the SAIF reader replaced only
+the slash, so every renamed cell kept a backslash that the simulated
+netlist's names lost, and none of them took its activity. The script's
+guard (at least 95% of pins annotated) stopped it, as it should. The
+renaming now takes the escaped slash with the slash
+(``scripts/targets/target.tcl``, the commit after 8a9495f); base names hold no escaped
+slash and are renamed as before. With that change the script, run on this
+run's narrowed layout and parasitics, read::
+
+    PASS idle_power idle 0.957 mW is 4.8% of workload 20.042 mW (standard cells, typical), at most 15%
+      workload.saif: 100.0% of pins annotated, total 49.706 mW, macros 29.665 mW
+      idle.saif: 100.0% of pins annotated, total 2.632 mW, macros 1.676 mW
+
+``runs/signoff.csv`` is this run's, base rows unchanged, with the narrowed
+rows that its ``--record`` wrote.
+
+The release bars were then run on the narrowed build in the clone, with an
+output folder of their own (``signoff run signoff/bdec_narrow.toml
+--release``)::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bdec_narrow: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Narrowed sign-off
 -----------------
@@ -144,3 +180,27 @@ narrowed sign-off writes one. The narrowed figures:
 
 The narrowed layout's picture is ``doc/layout_narrow.png`` (``make picture``
 on this run's narrowed database).
+
+Own scripts on the narrowed layout
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Narrowed, signoff-10
+   * - SLVT share
+     - 14.6% of 74,873 placed cells (LVT 16,940, RVT 46,966, SLVT 10,967)
+   * - Skew over every clock pin of ``clk`` and ``lite_clk``
+     - 45.6 ps at SS, 46.8 ps at TT, 48.7 ps at FF (8,279 sinks);
+       ``lite_clk`` alone 17.6, 12.9 and 10.1 ps
+   * - Utilization
+     - 54.00% at the floorplan stage, 55.63% as placed; core 317.84 by
+       161.46 um, 1.969:1
+   * - Idle power
+     - 4.8% (0.957 of 20.042 mW, standard cells at TT), with the renaming
+       fixed as above
+   * - Kept pins
+     - pass: west 254, north 181, south 37, east 147 compared
+   * - Scan shift through every chain, reset while idle (gate level)
+     - pass

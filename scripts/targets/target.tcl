@@ -54,7 +54,10 @@ proc plain_names {target block} {
     if {[string first / $name] < 0} {
       continue
     }
-    if {![$object rename [string map {/ __} $name]]} {
+    # The narrowed database keeps its slashes escaped ("u_lcm\/u_macro"),
+    # which must go with the slash, or the simulated netlist's names lose
+    # the backslash and no activity reaches those cells.
+    if {![$object rename [string map {\\/ __ / __} $name]]} {
       give_up $target "$name cannot be renamed, its plain name is taken"
     }
   }
