@@ -492,7 +492,8 @@ clean_narrow:
 # The views of a routed database for chip integration, in VIEWS_DIR, one
 # OpenROAD session at a time: GDS, abstract, netlists, parasitics, the SDC of
 # each mode, and a timing model for each mode and corner with the block's
-# derates added port by port, each corner in a session of its own. The
+# derates added port by port, each corner in a session of its own, with a
+# min library beside it whose clock-to-output arcs take the earliest path. The
 # record of a whole sign-off run (the folder of make signoff, VIEWS_RELEASE)
 # is gathered beside them, and the check compares the models with the
 # timing in VIEWS_SIGNOFF.
@@ -518,7 +519,8 @@ VIEWS_MODEL = $(VIEWS) RUN_SCRIPT=$(CURDIR)/scripts/views/model.tcl RUN_LOG_NAME
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODE_SDC=$(VIEWS_OUT)/bdec_$(1).sdc VIEWS_SPEF=$(VIEWS_OUT)/bdec_$(2).spef
 VIEWS_CHECK = $(VIEWS) RUN_SCRIPT=$(CURDIR)/scripts/views/check.tcl RUN_LOG_NAME_STEM=check_$(1) \
 	VIEWS_CORNER=$(1) VIEWS_ABSTRACT=$(VIEWS_OUT)/bdec.lef VIEWS_NETLIST=$(VIEWS_OUT)/bdec.v \
-	VIEWS_FUNC_MODEL=$(VIEWS_OUT)/bdec_func_$(1).lib VIEWS_SHIFT_MODEL=$(VIEWS_OUT)/bdec_shift_$(1).lib \
+	VIEWS_FUNC_MODEL=$(VIEWS_OUT)/bdec_func_$(1).lib VIEWS_FUNC_MIN_MODEL=$(VIEWS_OUT)/bdec_func_$(1)_min.lib \
+	VIEWS_SHIFT_MODEL=$(VIEWS_OUT)/bdec_shift_$(1).lib \
 	VIEWS_MODE_SDC=$(VIEWS_OUT)/bdec_func.sdc VIEWS_LATENCY=$(VIEWS_OUT)/bdec_func_$(1).latency \
 	VIEWS_SLACKS=$(VIEWS_OUT)/bdec_func_$(1).slacks VIEWS_SIGNOFF=$(abspath $(VIEWS_SIGNOFF))
 VIEWS_RECORD = scripts/views/record.sh $(VIEWS_RELEASE) $(VIEWS_SIGNOFF) $(VIEWS_DIR) $(VIEWS_ODB)

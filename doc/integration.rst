@@ -47,10 +47,13 @@ inputs is missing.
      - timing the block alone, and the port budgets
    * - Timing models
      - ``bdec_func_slow.lib``, ``bdec_func_fast.lib``,
-       ``bdec_shift_slow.lib``, ``bdec_shift_fast.lib``
+       ``bdec_shift_slow.lib``, ``bdec_shift_fast.lib``, each with its min
+       library ``bdec_MODE_CORNER_min.lib``
      - ``write_timing_model``, one corner a session, with the block's
-       derates added port by port
-     - the top's timing with the block as one cell
+       derates added port by port; the min library's clock-to-output arcs
+       moved to the earliest path
+     - the top's timing with the block as one cell, each model read with its
+       min library (``read_liberty -max`` and ``-min`` in OpenSTA)
    * - Sign-off record
      - ``record/``
      - the run summary, the sign-off log's verdicts and figures,
@@ -167,8 +170,13 @@ the SDC's derates aside, so the model session times every port in the
 mode's constraints without the driving cells, once with the derates and
 once without, and adds the slack that the derates take at a port to that
 port's arcs. The session writes these slacks to ``bdec_MODE_CORNER.slacks``
-beside the model. A Liberty arc has one delay table for max and min, so
-each corner's model carries one side on its clock-to-output arcs:
+beside the model. A Liberty arc has one delay table for max and min, and
+``write_timing_model`` gives each output's arc its latest path, so each
+mode and corner has two libraries of the same cell ``bdec``: the model,
+whose clock-to-output arcs carry the latest path with the setup slack lost,
+and its min library, whose clock-to-output arcs are moved to the block's
+derated earliest path to that output, rising and falling edge each on its
+own (run views-4). Their constraints are the same:
 
 .. list-table::
    :header-rows: 1
@@ -182,34 +190,36 @@ each corner's model carries one side on its clock-to-output arcs:
    * - Hold constraint at an input
      - larger by the hold slack lost at SS
      - larger by the hold slack lost at FF
-   * - Clock to output
+   * - Clock to output, model
      - later by the setup slack lost at SS
-     - earlier by the hold slack lost at FF
-   * - Added in run views-3, functional models
-     - setup +55.6 to +79.4 ps, hold +54.4 to +67.3 ps, clock to output
-       +5.8 to +25.4 ps
-     - setup +33.0 to +45.3 ps, hold +32.7 to +40.4 ps, clock to output
-       -12.9 to -2.8 ps
+     - later by the setup slack lost at FF
+   * - Clock to output, min library
+     - the derated earliest path at SS
+     - the derated earliest path at FF
+   * - Added in run views-4, functional models of the narrowed block
+     - setup +51.3 to +72.6 ps, hold +50.1 to +64.4 ps, clock to output
+       +5.0 to +25.4 ps; min library -325.9 to -46.6 ps
+     - setup +30.7 to +42.5 ps, hold +30.4 to +38.5 ps, clock to output
+       +2.5 to +15.2 ps; min library -208.0 to -25.7 ps
 
 A loss below zero is not applied, so no arc is less pessimistic than its
 nominal value. The top uses the models as follows:
 
-* Setup at the block's outputs is timed with the slow model and hold with
-  the fast model. The slow model's clock-to-output arcs are optimistic for
-  hold, and the fast model's for setup.
+* Each model is read with its min library (OpenSTA: ``read_liberty -max
+  bdec_func_fast.lib`` and ``read_liberty -min bdec_func_fast_min.lib``;
+  other timers take the second as the first's min library). Read alone, a
+  model's clock-to-output arcs hold the latest path and are optimistic for
+  hold at the outputs, by up to 202 ps at FF on the narrowed block (run
+  views-4). OpenSTA does not serve two arcs between the same pins in one
+  library: it times the first for both max and min (run views-4).
 * The block's arcs hold its derates already, so the top's own derates must
   not fall on the block's instance. The top sets the instance's cell delay
   derate to 1.0, early and late (``set_timing_derate -cell_delay``).
 * The inputs have no driving cell, the clock included. The top's own driver
   counts itself.
 
-Three differences from sign-off remain, and each is optimistic in places:
+Two differences from sign-off remain, and each is optimistic in places:
 
-* Each clock-to-output arc holds the latest path at its corner. An output
-  whose earliest path is much shorter than its latest thus reads better for
-  hold than sign-off finds it, by up to 157.2 ps at FF in run views-3
-  (``s_axis_tready``). For hold at the outputs the top takes the earliest
-  change to be at the mean clock arrival, the budgets' hold edge (0 ps).
 * The block's budgets count from one register's clock arrival, its late
   arrival for max and its early arrival for min, where the top counts from
   the mean arrival. The ``.latency`` file names the register and gives both
@@ -222,8 +232,9 @@ Three differences from sign-off remain, and each is optimistic in places:
   ``clk``, so ``scan_in[0]`` reads 35 ps better for setup.
 
 Timed in a top of its own and compared port by port with sign-off, the
-models' slacks differ from sign-off's as below (run views-3, on the routed
-base of the release build of b457110, which sign-off passed). A positive
+models' slacks differ from sign-off's as below (run views-4, on the routed
+base of run signoff-10, with each model's min library; the inputs and the
+outputs' setup read exactly as in run views-3). A positive
 difference means that the model is optimistic. The last column takes out
 what the models leave to the top, the driving cell and the mean's offset.
 
@@ -248,11 +259,15 @@ what the models leave to the top, the driving cell and the mean's offset.
      - -49.4 to -2.7 ps, mean -5.3 ps
    * - Hold at FF
      - 235 outputs
-     - +7.7 to +157.2 ps, mean +17.1 ps
-     - +17.4 to +166.0 ps, mean +25.2 ps
+     - -19.7 to -14.3 ps, mean -15.6 ps (+7.7 to +157.2 ps with the
+       model alone, run views-3)
+     - -10.9 to -6.3 ps, mean -7.5 ps
 
-With the driving cell and the mean's offset taken out, no input reads better
-in the models than in sign-off except ``scan_in[0]``. The AXI4-Lite inputs
+With the driving cell and the mean's offset taken out, no output reads
+better in the models than in sign-off, and no input except ``scan_in[0]``.
+The narrowed block's views read alike: hold at its outputs at FF -19.1 to
+-3.9 ps against sign-off, -12.4 to -6.7 ps with the driving cell and the
+mean's offset taken out (run views-4). The AXI4-Lite inputs
 at the low end (``s_axil_araddr[11]`` and ``s_axil_arvalid``) have more
 than 1 ns of slack. Sign-off's figure for an input is the worst of the
 endpoints whose worst path starts at it, so it can miss the input's own

@@ -561,3 +561,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 74,732 base; 74,873 narrowed
      - not counted
+   * - `views-4 <views-4.rst>`_
+     - Hand-off views of signoff-10's routed layouts with a min library beside each timing model; the most optimistic output for hold at FF, model minus sign-off, from +157.2 to -14.3 ps (base) and from +196.6 to -3.9 ps (narrowed)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not counted
+     - not counted

@@ -6,6 +6,7 @@ set tech_lef [input TECH_LEF]
 set abstract [input VIEWS_ABSTRACT]
 set netlist [input VIEWS_NETLIST]
 set func_model [input VIEWS_FUNC_MODEL]
+set func_min_model [input VIEWS_FUNC_MIN_MODEL]
 set shift_model [input VIEWS_SHIFT_MODEL]
 set mode_sdc [input VIEWS_MODE_SDC]
 set latency_file [input VIEWS_LATENCY]
@@ -131,12 +132,14 @@ proc count_arcs {model} {
   }
 }
 
-# The top is timed with the last library read that holds the cell, so the
-# functional model comes last.
-read_liberty $shift_model
-count_arcs $shift_model
-read_liberty $func_model
+# The top is timed with the functional model, its min library read as
+# such, as a top reads them. The shift models are counted once the timing
+# below is done, since the top links to the last library that holds the
+# cell.
+read_liberty -max $func_model
 count_arcs $func_model
+read_liberty -min $func_min_model
+count_arcs $func_min_model
 
 # BLOCK IN A TOP
 
@@ -300,8 +303,8 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
   # The top counts the budgets from the mean arrival, and the block from one
   # register's late or early arrival, so the top gains an offset at every
   # port. With that offset taken out, no port may read better in the model
-  # than in the block's own derated timing. The fast model's clock-to-output
-  # arcs hold the latest path, so hold at the outputs is reported only. The
+  # than in the block's own derated timing, hold at the outputs included,
+  # which the min library's earliest clock-to-output arcs carry. The
   # arrivals are written to 0.1 ps, hence the tolerance.
   set tolerance 0.5
   set optimistic {}
@@ -319,9 +322,6 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
     set rows [dict get $residuals $direction]
     note [format "  less the driving cell %s; less also the mean's offset %s" [spread $rows 0] [spread $rows 1]]
     note [format "  model minus the block's derated slack, less the mean's offset, %s" [spread $rows 2]]
-    if {$check eq "hold" && $direction eq "output"} {
-      continue
-    }
     set beyond [lsort -real -decreasing -index 2 [lmap row $rows { if {[lindex $row 2] <= $tolerance} continue; set row }]]
     if {[llength $beyond]} {
       lappend optimistic [format "%s at %s, %d %s ports, up to %.1f ps (%s)" $check $signoff_corner \
@@ -333,4 +333,8 @@ if {[info exists ::env(VIEWS_SIGNOFF)] && $::env(VIEWS_SIGNOFF) ne ""} {
     fail "the model is more optimistic than the block's derated timing: [join $optimistic {; }]"
   }
 }
+
+# The shift model, counted now that the top's timing is done
+read_liberty $shift_model
+count_arcs $shift_model
 close $report

@@ -130,9 +130,33 @@ proc port_slacks {} {
   return $slacks
 }
 
+# Arrival at a port of the worst path of one side (max or min) that ends
+# with the given edge there, or - where no path ends so
+proc port_arrival {port side edge} {
+  set ends [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 1]
+  if {![llength $ends]} {
+    return -
+  }
+  set points [get_property [lindex $ends 0] points]
+  return [get_property [lindex $points end] arrival]
+}
+
+# The earliest arrival at each output, derated, and the latest, nominal,
+# which is the path that write_timing_model gives the output's arc
+proc output_arrivals {side} {
+  set arrivals [dict create]
+  foreach port [all_outputs] {
+    dict set arrivals [get_full_name $port] \
+      [list [port_arrival $port $side rise] [port_arrival $port $side fall]]
+  }
+  return $arrivals
+}
+
 set derated [port_slacks]
+set early_arrivals [output_arrivals min]
 unset_timing_derate
 set nominal [port_slacks]
+set late_arrivals [output_arrivals max]
 
 # The budgets count from one register's late arrival for max and its early
 # one for min, where the top counts from the mean. The check needs both.
@@ -167,12 +191,20 @@ close $report
 # DERATED MODEL
 
 # write_timing_model sets the SDC's derates aside, so each port's arcs get
-# the slack that the derates take at that port. One delay table serves both
-# max and min, so the slow model's clock-to-output arcs carry the late loss,
-# for setup at the top, and the fast model's the early loss, for hold. The
-# slow model is then optimistic for hold at the outputs, and the fast model
-# for setup there. A loss below zero is not applied, so no arc is less
-# pessimistic than its nominal value.
+# the slack that the derates take at that port. A loss below zero is not
+# applied, so no arc is less pessimistic than its nominal value.
+# Each clock-to-output arc of write_timing_model holds the latest path to
+# its output, and one delay table serves both max and min. So the model
+# comes in two libraries of the same cell: bdec_MODE_CORNER.lib, whose
+# clock-to-output arcs carry the late loss, for max (setup) timing, and
+# bdec_MODE_CORNER_min.lib, whose clock-to-output arcs are moved to the
+# derated earliest path, rising and falling edge each on its own, for min
+# (hold) timing. Both carry the same setup and hold constraints. A top reads
+# the second as the min library of the first (read_liberty -min in
+# OpenSTA). Two arcs in one library do not serve: OpenSTA times the first
+# of two arcs between the same pins for both max and min. Both arcs leave
+# an output through its one driving cell, so the load tables keep their
+# shape; the transition tables are those of the latest path in both.
 set shifts [dict create]
 foreach port [dict keys $nominal] {
   lassign [dict get $nominal $port] max_nominal min_nominal
@@ -181,51 +213,114 @@ foreach port [dict keys $nominal] {
   set early [expr {$min_nominal eq "-" || $min_derated eq "-" ? "-" : max(0.0, $min_nominal - $min_derated)}]
   dict set shifts $port setup $late
   dict set shifts $port hold $early
-  if {$corner eq "slow"} {
-    dict set shifts $port output $late
-  } else {
-    dict set shifts $port output [expr {$early eq "-" ? "-" : -$early}]
+  dict set shifts $port output $late
+  if {[dict exists $early_arrivals $port]} {
+    foreach edge {rise fall} index {0 1} {
+      set first [lindex [dict get $early_arrivals $port] $index]
+      set last [lindex [dict get $late_arrivals $port] $index]
+      dict set shifts $port early_$edge [expr {$first eq "-" || $last eq "-" ? "-" : min(0.0, $first - $last)}]
+    }
   }
+}
+
+# Copies one timing group's lines, adding a shift to each delay or
+# constraint table: cell_rise and rise_constraint take rise_shift,
+# cell_fall and fall_constraint fall_shift.
+proc shifted_group {lines rise_shift fall_shift} {
+  set result {}
+  set shift ""
+  foreach line $lines {
+    if {[regexp {^\s*(cell_rise|rise_constraint)\(} $line]} {
+      set shift $rise_shift
+    } elseif {[regexp {^\s*(cell_fall|fall_constraint)\(} $line]} {
+      set shift $fall_shift
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] && $shift ne ""} {
+      set values [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }]
+      set line $head[join $values ,]$tail
+      set shift ""
+    } elseif {$shift ne "" && [string match *values* $line]} {
+      fail "a table at $::pin is not one line"
+    }
+    lappend result $line
+  }
+  return $result
 }
 
 set source [open $nominal_model r]
 set target [open $out/bdec_${mode}_${corner}.lib w]
-set counts [dict create setup {} hold {} output {}]
+set min_target [open $out/bdec_${mode}_${corner}_min.lib w]
+set counts [dict create setup {} hold {} output {} early {}]
 set pin ""
-set arc_shift ""
-set shift ""
+set group {}
+set depth 0
+set named 0
 while {[gets $source line] >= 0} {
-  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
-    set arc_shift ""
-  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
-    switch -glob $timing_type {
-      setup_* { set kind setup }
-      hold_* { set kind hold }
-      *_edge { set kind output }
-      *_clock_tree_path { set kind "" }
-      default { fail "$nominal_model has a $timing_type arc at $pin, which no port slack covers" }
-    }
-    set arc_shift ""
-    if {$kind ne ""} {
-      if {![dict exists $shifts $pin] || [dict get $shifts $pin $kind] eq "-"} {
-        fail "$pin has a $kind arc in the model but no slack of that side in the block"
-      }
-      set arc_shift [dict get $shifts $pin $kind]
-      dict lappend counts $kind $arc_shift
-    }
-  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line]} {
-    set shift $arc_shift
-  } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] && $shift ne ""} {
-    set values [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }]
-    set line $head[join $values ,]$tail
-    set shift ""
-  } elseif {$shift ne "" && [string match *values* $line]} {
-    fail "$nominal_model has a table at $pin that is not one line"
+  if {$depth == 0 && [regexp {^(\s*library\s*\(\s*"?)([^")\s]+)("?\s*\)\s*\{\s*)$} $line -> head name tail]} {
+    puts $target $line
+    puts $min_target $head${name}_min$tail
+    incr named
+    continue
   }
-  puts $target $line
+  if {$depth == 0 && [regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+    puts $target $line
+    puts $min_target $line
+    continue
+  }
+  if {$depth == 0 && ![regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+    puts $target $line
+    puts $min_target $line
+    continue
+  }
+  # A timing group is gathered whole, then written with its shifts.
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} {
+    continue
+  }
+  if {![regexp {\n\s*timing_type : (\w+);} \n[join $group \n] -> timing_type]} {
+    fail "$nominal_model has a timing group at $pin without a timing type"
+  }
+  switch -glob $timing_type {
+    setup_* { set kind setup }
+    hold_* { set kind hold }
+    *_edge { set kind output }
+    *_clock_tree_path { set kind "" }
+    default { fail "$nominal_model has a $timing_type arc at $pin, which no port slack covers" }
+  }
+  if {$kind eq ""} {
+    puts $target [join $group \n]
+    puts $min_target [join $group \n]
+  } else {
+    if {![dict exists $shifts $pin] || [dict get $shifts $pin $kind] eq "-"} {
+      fail "$pin has a $kind arc in the model but no slack of that side in the block"
+    }
+    set shift [dict get $shifts $pin $kind]
+    dict lappend counts $kind $shift
+    set lines [join [shifted_group $group $shift $shift] \n]
+    puts $target $lines
+    if {$kind eq "output"} {
+      if {![dict exists $shifts $pin early_rise] || [dict get $shifts $pin early_rise] eq "-"
+          || [dict get $shifts $pin early_fall] eq "-"} {
+        fail "$pin has a clock-to-output arc in the model but no earliest path in the block"
+      }
+      set rise [dict get $shifts $pin early_rise]
+      set fall [dict get $shifts $pin early_fall]
+      dict lappend counts early [expr {min($rise, $fall)}]
+      set lines [join [shifted_group $group $rise $fall] \n]
+    }
+    puts $min_target $lines
+  }
+  set group {}
 }
 close $source
 close $target
+close $min_target
+if {$depth != 0 || [llength $group]} {
+  fail "$nominal_model ends inside a timing group"
+}
+if {$named != 1} {
+  fail "$nominal_model has $named library groups where one was expected"
+}
 
 set summary {}
 dict for {kind values} $counts {
@@ -233,7 +328,7 @@ dict for {kind values} $counts {
     fail "no $kind arc of $nominal_model took a derate"
   }
   set values [lsort -real $values]
-  lappend summary [format "%s %d arcs %+.1f to %+.1f ps" [dict get {setup setup hold hold output {clock to output}} $kind] \
+  lappend summary [format "%s %d arcs %+.1f to %+.1f ps" [dict get {setup setup hold hold output {clock to output} early {earliest clock to output (min library)}} $kind] \
     [llength $values] [lindex $values 0] [lindex $values end]]
 }
 puts "bdec_${mode}_${corner}: derates added, [join $summary {, }]"
