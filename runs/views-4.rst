@@ -95,7 +95,8 @@ failed, as it should::
 Scope
 -----
 
-Release 1.0's views (run signoff-10, and the release run of its commit)
-were built before this change and have no min libraries; their models
-keep the single clock-to-output arc, optimistic for hold at the outputs as
-run views-3 says. ``make views`` at this commit builds the pair.
+The views of run signoff-10 were built before this change and have no
+min libraries; their models keep the single clock-to-output arc,
+optimistic for hold at the outputs as run views-3 says. ``make views`` at
+this commit and later builds the pair, and so does the release run of
+``make signoff``.
