@@ -570,3 +570,12 @@ Area is the standard-cell area without taps, as placed.
      - not read
      - not counted
      - not counted
+   * - `signoff-11 <signoff-11.rst>`_
+     - Release run of f0996d1 from a clean checkout: base repeats signoff-10 (SIGNOFF PASS bdec, record 28 of 28, every base own script and views); narrowed global route repeats it; stopped in the narrowed detailed route at the session's end, incomplete
+     - base +12.1; narrowed not run
+     - 0.0
+     - base +5.7 at FF; narrowed not run
+     - 0
+     - 0
+     - 74,732 base
+     - not counted
