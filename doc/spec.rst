@@ -161,10 +161,16 @@ Copy path
 A history copy reads lines A and A+1 from two banks, keeps the second for the
 next cycle, and rotates 256 bits down to the output alignment. Distances
 under 64 bytes come from a 64-byte register window of recent output, which
-also serves overlapping copies. Finished lines go to a two-line write buffer,
-which retires to its bank in a cycle when that bank is not read; a read of a
-buffered line is bypassed. When the buffer is full and its bank is read, the
-engine stalls one cycle.
+also serves overlapping copies. Finished lines wait in a line buffer until
+they are sent and written, and a read of a buffered line is bypassed. The
+buffer holds four lines at ``COPY_BYTES`` 8, five at 12 and six at 16. Lines
+retire to their banks in order, each in a cycle when its bank is not read. A
+line that has already waited once, or has another line waiting behind it,
+takes the bank from the read, and the chunk then issues a cycle later. In a
+long copy the line being read and the line being retired both move one bank a
+cycle, so one wait puts them in different banks for the rest of the copy. The
+buffer has room for that extra line at every width, so a copy moves the full
+copy width every cycle.
 
 Dictionary
 ----------

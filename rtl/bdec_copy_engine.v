@@ -62,7 +62,7 @@ module bdec_copy_engine #(
   localparam WORD_STEPS = (296 + CHUNK_BITS - 1) / CHUNK_BITS;   // chunks in the longest transformed word
   localparam RAW_STEPS = (128 + CHUNK_BITS - 1) / CHUNK_BITS;     // chunks in one raw beat
   localparam [4:0] WIDTH = COPY_BYTES[4:0];
-  localparam [2:0] LINE_SLOTS = (COPY_BYTES > 8) ? 3'd5 : 3'd4;  // lines finished but not yet sent and written
+  localparam [2:0] LINE_SLOTS = (COPY_BYTES > 12) ? 3'd6 : ((COPY_BYTES > 8) ? 3'd5 : 3'd4);  // lines finished but not yet sent and written
 
   localparam [2:0] KIND_LITERALS = 3'd0;
   localparam [2:0] KIND_COPY = 3'd1;

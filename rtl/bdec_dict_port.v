@@ -189,7 +189,8 @@ module bdec_dict_port (
   // OWED BEATS
   // The count and rready run on the ungated clock and only the reset of the
   // shared memory clears them, because the memory returns every beat that it
-  // accepted a burst for. rready is high exactly while a beat is owed, so the
+  // accepted a burst for. rready rises in the cycle after a burst is accepted
+  // and stays high for one cycle after the last owed beat is taken, so the
   // clock gate of this unit is open whenever a beat can be taken. It is held
   // low during a core reset and the owed beats are taken after it.
   reg beat_taken;
@@ -214,14 +215,18 @@ module bdec_dict_port (
   assign beats_owed_zero = beats_owed == 4'd0 && !ar_valid;
 
   // The running job expects only the beats of its own bursts. Any other
-  // beat is stale and is dropped.
+  // beat is stale and is dropped. A burst of the running job that the
+  // memory's reset takes off the address channel is counted as expected
+  // too, so that no later burst issues into its word slot and the job waits
+  // for ABORT or a core reset.
   wire beat_current = beat_taken & (beats_expected != 4'd0);
+  wire burst_expected = ar_current & (ar_handshake | (ar_valid & ~m_axi_aresetn));
 
   always @(posedge clk) begin
     if (job_clear) begin
       beats_expected <= 4'd0;
     end else begin
-      beats_expected <= beats_expected + (ar_handshake & ar_current ? ar_beats : 4'd0) - {3'd0, beat_current};
+      beats_expected <= beats_expected + (burst_expected ? ar_beats : 4'd0) - {3'd0, beat_current};
     end
   end
 
