@@ -328,7 +328,7 @@ narrow_target_skew_typical:
 narrow_target_skew_fast:
 	$(NARROW_SKEW) RUN_LOG_NAME_STEM=skew_fast TARGET_CORNER=fast TARGET_SPEF=$(abspath $(TARGET_SPEF_FAST))
 
-narrow_target_idle_power: dictionary
+narrow_target_idle_power: dictionary workload
 	scripts/targets/idle_power.sh $(NARROW_TARGET_ODB) $(NARROW_DIR)/targets/idle_power $(TARGET_SPEF_TYPICAL)
 
 # North, south and west pins where the base has them, east pins on the
@@ -396,13 +396,21 @@ dictionary:
 check_cases: dictionary
 	python3 tests/gen/make_cases.py --check
 
+# The workload pages come from installed packages (gperf, tcllib), so the
+# cases are built here and never committed.
+.PHONY: workload
+workload:
+	rm -rf build/workload
+	python3 tests/gen/make_cases.py --workload build/workload
+
 # CI places without the routability passes of global placement, which take
 # half its time and change nothing that CI judges.
 CI_FLOW := FLOW_DIR=build/flow-ci FLOW_ARGS=GPL_ROUTABILITY_DRIVEN=0
 
 .PHONY: ci
-ci: check_cases
+ci: check_cases workload
 	signoff run signoff/bdec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) copy_rate
 	$(MAKE) global_place $(CI_FLOW)
 	$(MAKE) early $(CI_FLOW)
 	$(MAKE) check_floorplan $(CI_FLOW)
@@ -451,8 +459,13 @@ target_skew_typical:
 target_skew_fast:
 	$(SKEW) RUN_LOG_NAME_STEM=skew_fast TARGET_CORNER=fast TARGET_SPEF=$(abspath $(TARGET_SPEF_FAST))
 
-target_idle_power: dictionary
+target_idle_power: dictionary workload
 	scripts/targets/idle_power.sh $(TARGET_ODB) build/targets/idle_power $(TARGET_SPEF_TYPICAL)
+
+# A long history copy at each allowed copy width, one bench build a width
+.PHONY: copy_rate
+copy_rate: dictionary
+	FLOW_HOME=$(FLOW_HOME) scripts/targets/copy_rate.sh build/copy_rate
 
 # Cells and area by unit of the synthesized netlist, with the flow's own
 # Liberty files

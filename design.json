@@ -59,7 +59,8 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "build/dictionary"
+      "build/dictionary",
+      "build/workload"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

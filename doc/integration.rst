@@ -349,7 +349,9 @@ Dictionary
 ----------
 
 * ``DICT_BASE`` must be 16-byte aligned. Any alignment is allowed beyond
-  that, because bursts are split at 4 KB boundaries inside the block.
+  that, because bursts are split at 4 KB boundaries inside the block. The
+  dictionary must lie below 2^32 (``DICT_BASE`` at most 2^32 - 122,784, which
+  is 0xFFFE2060).
 * The block reads with one ID, 16-byte beats, INCR bursts of 1 to 3 beats, and
   at most 4 bursts outstanding. It expects the responses in order.
 * The throughput figure assumes the first beat of each burst arrives 16

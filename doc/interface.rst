@@ -113,9 +113,9 @@ to ``lite_clk`` (``clk`` gated by ``lite_clk_en``, see Clocks).
    * - ``m_axi_rvalid`` / ``m_axi_rready``
      - in / out
      - 1
-     - Data handshake. ``rready`` is high exactly while a beat is owed,
-       one cycle late: it rises in the cycle after a burst is accepted and
-       falls in the cycle after the last owed beat is taken
+     - Data handshake. ``rready`` rises in the cycle after a burst is
+       accepted and stays high for one cycle after the last owed beat is
+       taken
    * - ``s_axil_awaddr``
      - in
      - 12
@@ -167,7 +167,7 @@ to ``lite_clk`` (``clk`` gated by ``lite_clk_en``, see Clocks).
    * - ``irq``
      - out
      - 1
-     - Level interrupt: ``|(IRQ_STATUS & IRQ_ENABLE)``
+     - Level interrupt: ``|(IRQ_STATUS & IRQ_ENABLE)``, registered
    * - ``scan_en``
      - in
      - 1
@@ -192,7 +192,8 @@ cycle after the read address. Addresses not listed return SLVERR, read data 0,
 and have no effect. A write to a read-only register (STATUS, OUT_COUNT,
 IN_COUNT, ID) also gets SLVERR and has no effect. A CTRL write without
 ``wstrb[0]`` gets OKAY and does nothing. DICT_BASE and IRQ_ENABLE honour every
-byte strobe.
+byte strobe. Bits that the table does not list read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,8 @@ byte strobe.
      - STATUS
      - R
      - 0
-     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 CORE_RESET, bit 4 ABORTED, bits 15:8 ERROR_CODE
+     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 CORE_RESET, bit 4 ABORTED, bits 15:8 ERROR_CODE.
+       ERROR_CODE is 0 unless ERROR is set
    * - 0x008
      - IRQ_ENABLE
      - RW
@@ -295,7 +297,9 @@ Error codes
 
 The limit errors 1 to 5 are reported for the first field in stream order that
 exceeds its limit, so a stream at a limit decodes and a stream one step beyond
-it gives exactly that code. For malformed streams the code is 6 or 7.
+it gives exactly that code. A stream whose ``tlast`` beat comes before its
+end gives TRUNCATED (7). It gives FORMAT (6) only where the bits before the
+cut already break a rule.
 
 Job flow
 --------
@@ -310,7 +314,15 @@ Job flow
    and ``tlast`` set.
 4. When the ``tlast`` output beat has been taken, the ``tlast`` input beat has
    been taken and no dictionary beat is owed, STATUS shows DONE and
-   IRQ_STATUS.DONE is set.
+   IRQ_STATUS.DONE is set. A request on ``m_axi_ar*`` that is not yet
+   accepted, such as one held over a core reset, counts as owed for this
+   rule. Where the stream ends in its ``tlast`` beat, STATUS and IRQ_STATUS
+   show the outcome from the second ``clk`` edge after the last of these
+   handshakes, and ``irq`` rises one cycle later. Where beats follow the
+   stream's end, the outcome can come later (six edges after the input
+   ``tlast`` handshake were seen in simulation). STATUS.BUSY is set at the
+   ``clk`` edge after the START write's response is offered. A read whose
+   address is taken after that returns BUSY or the job's outcome.
 
 Each literal's context is formed from exactly the two bytes that precede it
 in the output, as RFC 7932 section 7.1 requires. This holds whatever the
@@ -335,8 +347,9 @@ beat and every job's output ends with exactly one ``tlast`` beat:
   stream. Bytes of an unfinished last beat are dropped.
 * Once the input ``tlast`` beat and the closing beat have been taken and no
   dictionary beat is owed, STATUS shows ERROR with its code and
-  IRQ_STATUS.ERROR is set in the same cycle. After an ABORT, STATUS shows
-  ABORTED and no interrupt bit is set. Until then STATUS shows BUSY.
+  IRQ_STATUS.ERROR is set in the same cycle, with the latency of Job flow
+  item 4. After an ABORT, STATUS shows ABORTED and no interrupt bit is set.
+  Until then STATUS shows BUSY.
 
 If the source never sends ``tlast`` or the sink never takes the closing
 beat, the job stays BUSY, and a core reset ends it. Software needs no flush
@@ -352,7 +365,9 @@ Concurrent requests
      - Outcome
    * - START while BUSY, also while a stopped job waits for its ``tlast``
        beats
-     - SLVERR, no effect on the running job
+     - SLVERR, no effect on the running job. A CTRL write is judged against
+       STATUS.BUSY and STATUS.CORE_RESET as they stand in the cycle before
+       its response is offered
    * - START or ABORT while the core is in reset (STATUS.CORE_RESET)
      - SLVERR, no effect. A START in the first AXI4-Lite cycle after the reset
        ends is accepted and starts the job
@@ -368,7 +383,8 @@ Concurrent requests
    * - Write and read of one register in the same cycle
      - The order is free: the read returns either the old or the new value
    * - IRQ_STATUS cleared in the cycle its bit is set
-     - The set wins; the bit stays 1
+     - A write of 1 clears the bit at the first ``clk`` edge after its
+       response is offered. A bit set at that edge stays 1
    * - STATUS or IRQ_STATUS read in the cycle that ends a job
      - The read returns the old or the new value. Either way the IRQ_STATUS
        bit stays 1 until it is cleared by a write

@@ -23,7 +23,7 @@ the chip's own compressor respects:
   (NTREESD)
 
 A stream beyond them stops with an error code so that software can fall back.
-Command and distance block types themselves are not limited beyond the RFC.
+Distance block types are not limited beyond the RFC.
 
 Decoding
 --------
@@ -81,7 +81,10 @@ room for the 12 beats of four bursts). Every stall is a valid/ready handshake.
 
 ``COPY_BYTES`` is 8. Trial synthesis at 8, 12 and 16 gave 70,440, 71,686 and
 71,801 cells (run copy-bytes-1), so 8 came nearest the first estimate of
-50,000 cells, and the workload still runs at 0.61 bytes a cycle.
+50,000 cells. The width does not decide the throughput on web text. The
+slowest workload job runs at 0.4404 bytes a cycle at 8, 0.4428 at 12 and
+0.4436 at 16, because decoding a command, not copying its bytes, sets the
+pace (run throughput-1).
 
 Memories
 --------
@@ -661,7 +664,9 @@ Targets that the project measures
      - ``test=workload``: decoded bytes over cycles from the first input
        beat to the last output beat, header loading included, with
        ``m_axis_tready`` and ``s_axis_tvalid`` high and a 16-cycle
-       dictionary, on generated web text with under 20% literal bytes
+       dictionary, on HTML pages of installed packages compressed with
+       under 20% literal bytes; the figure is the slowest job's, and the
+       throughput script runs every page at qualities 5 and 11
    * - Cells as placed
      - the planned size under Size
      - Sign-off's placed_cells on the final layout, and its synth_cells on

@@ -71,8 +71,9 @@ core is out of reset. ``m_axi_arvalid`` and ``m_axi_rready`` come straight
 from flops in the dictionary port, because their port budget assumes a
 register output. Once raised, ``m_axi_arvalid`` stays high until the burst is
 taken, as AXI4 requires, through an abort, an error or a core reset. Only
-``m_axi_aresetn`` clears it. ``m_axi_rready`` is on the free-running clock and
-is high exactly while a beat is owed, except during a core reset.
+``m_axi_aresetn`` clears it. ``m_axi_rready`` is on the free-running clock.
+Except during a core reset, it rises in the cycle after a burst is accepted
+and stays high for one cycle after the last owed beat is taken.
 
 When several units report an error in one cycle, job control keeps the first
 in this order: bit unpacker, header loader, symbol decoder, command decoder,
@@ -259,7 +260,7 @@ Tree numbers
      - ``u_cds0`` rows 176 .. 184
    * - 41
      - Block-type code I
-     - NBLTYPESI + 2, at most 258
+     - NBLTYPESI + 2, at most 6
      - ``u_cds0`` rows 185 .. 217
    * - 42
      - Block-type code D
@@ -368,7 +369,7 @@ tables, and hands each meta-block to the command decoder.
        the stream stands after it
    * - ``cfg_nbltypes_l[6:0]``, ``cfg_nbltypes_i[8:0]``, ``cfg_nbltypes_d[8:0]``
      - out
-     - Block types per category (1 .. 64, 1 .. 256, 1 .. 256)
+     - Block types per category (1 .. 64, 1 .. 4, 1 .. 256)
    * - ``cfg_count_l[24:0]``, ``cfg_count_i[24:0]``, ``cfg_count_d[24:0]``
      - out
      - First block count of each category (ignored for one type)
@@ -639,7 +640,7 @@ owed beat has been taken after it.
      - Pulse on abort or error: drop every queued and later beat of this job
    * - ``beats_owed_zero``
      - out
-     - No beat is owed
+     - No beat is owed and no burst is on offer
    * - ``error``, ``error_code``
      - out
      - DICT_RESP

@@ -121,8 +121,8 @@ words with a transform, or a raw distance code) and the meta-block's
 settings (block types and block lengths per category, context modes,
 context maps with RLE and IMTF, NPOSTFIX and NDIRECT, and the form of any
 prefix code), simulates the decoder to find each literal's tree, builds the
-codes and writes the stream. ``tests/gen/webtext.py`` generates the HTML
-text and parses it into commands.
+codes and writes the stream. ``tests/gen/webtext.py`` generates the text
+of the cases and the command lists of the traffic streams.
 
 Case file format
 ----------------
@@ -159,10 +159,10 @@ generator. Fields are little-endian.
      - Dictionary words as a share of commands, in 0.01 %. 0 for ERROR cases
    * - 14
      - 1
-     - Flags. Bit 0 set means that the code may be either 6 or 7. Bit 1 set
-       means that the stream's second dictionary word must be requested
-       before the first word's data arrives, and the bench holds that data
-       until then (at most 400 cycles)
+     - Flags. Bit 0 set means that the bench and the model accept code 6 as
+       well as 7. Bit 1 set means that the stream's second dictionary word
+       must be requested before the first word's data arrives, and the bench
+       holds that data until then (at most 400 cycles)
    * - 15
      - 1
      - 0
@@ -175,10 +175,9 @@ generator. Fields are little-endian.
 
 The bench checks that every output beat sent before an error is a full beat
 of the first bytes of the expected output, and that exactly one closing beat
-with ``tkeep`` zero and ``tlast`` follows. Only ``cut_in_compressed`` sets the
-flag, because its stream ends inside compressed data, where a decoder may
-find a FORMAT fault in the bits it has already buffered before it notices
-the end of the input.
+with ``tkeep`` zero and ``tlast`` follows. No case sets flag bit 0, since
+the Interface document requires TRUNCATED for a stream cut where the bits
+before the cut break no rule (``cut_in_compressed``).
 
 Case groups
 -----------
@@ -225,10 +224,12 @@ Case groups
      - Medium streams, 56 to 61 % dictionary words, for reset, abort and
        error tests in mid-traffic, and two short streams for the reset sweep
        across a context map
-   * - ``workload.hex``
-     - 1
-     - 20,000
-     - The sustained workload
+   * - ``copy_rate.hex``
+     - 13
+     - 55,376
+     - A 4,000-byte history copy after random uncompressed bytes, at
+       distances 64, 65, 80, 128, 144, 192 and 256 from the start of a line,
+       and 64 and 128 from bytes 4, 8 and 12 of a line
 
 No case file carries DICT_RESP (8), because it depends only on the
 response of the dictionary memory, which the bench drives.
@@ -362,38 +363,172 @@ from that block.
 Workload
 --------
 
-The workload is generated HTML (a navigation list and repeated cards with
-titles, paragraphs, price tables and badges), 20,000 bytes from a fixed
-seed, with no outside text. About a third of the paragraph words are made
-up, so the paragraphs carry literals. It is compressed by ``libbrotlienc``
-at quality 11 with a 16 KB window (WBITS 14). The generator checks the
-bounds below and falls back to its own parse, which uses history copies and
-few dictionary words, if the library's stream misses them.
+The sustained workload is real web text: HTML pages from the documentation
+of two Debian packages. ``make workload`` reads them from the installed
+packages and writes the cases to ``build/workload``, so no page is ever
+committed. It fails when a package or a page is missing, and names the
+dpkg ``path-exclude`` rule as a likely cause, because slim container images
+drop ``/usr/share/doc``. ``make ci`` and the whole sign-off run it before the
+bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Bound
-     - Model
-   * - Output bytes
-     - 16 to 24 KB
-     - 20,000 (3,935 bytes in)
-   * - Literal share of output bytes
-     - under 20 %
-     - 10.0 %
-   * - Dictionary words, share of commands
-     - at most about 35 %
-     - 22.7 % (254 of 1,117)
-   * - Estimated bytes per cycle, overlapped
-     - at least 0.5
-     - 1.08 (18,545 cycles)
-   * - Estimated bytes per cycle, serial sum
-     - at least 0.5
-     - 0.82 (24,325 cycles)
+   * - Package
+     - Page
+     - Size (bytes)
+     - Kind
+   * - gperf
+     - ``/usr/share/doc/gperf/gperf.html``
+     - 106,180
+     - User manual from texi2html; its first 20,000 bytes are the contents
+       list and the licence text
+   * - tcllib
+     - ``/usr/share/doc/tcllib/html/halfpipe.html``
+     - 7,901
+     - Short manual page
+   * - tcllib
+     - ``/usr/share/doc/tcllib/html/control.html``
+     - 11,935
+     - Manual page with examples
+   * - tcllib
+     - ``/usr/share/doc/tcllib/html/S3.html``
+     - 91,247
+     - Long API reference
+   * - tcllib
+     - ``/usr/share/doc/tcllib/html/struct_tree.html``
+     - 44,904
+     - API reference
+   * - tcllib
+     - ``/usr/share/doc/tcllib/html/uri.html``
+     - 29,095
+     - API reference
 
-The estimates rest on the planned costs above and not on the RTL. The
-bench's throughput run measures the real figure on the same case.
+The first 20,000 bytes of each page (the whole page if it is shorter) are
+compressed by ``libbrotlienc`` in text mode at qualities 5 and 11 with a
+16 KB window (WBITS 14), which gives one job per page and quality. The
+requirement asks for web text with literals under a fifth of its bytes, so
+that is the only rule for a job. A job whose literals reach 20 % of its
+output bytes is printed and left out. No other figure of the stream selects
+a job, and the generator never replaces the library's stream with one of
+its own. Each job is checked against the model and ``libbrotlidec`` like
+every other case.
+
+Two sets are written, each a case file with a list of job names beside it:
+
+* ``workload.hex`` holds one job, ``gperf.html`` at quality 11, for
+  ``test=workload``. Sign-off repeats that run on gate-level netlists and
+  under every mutant, so it is kept to about 45,000 cycles. The gperf manual
+  is the largest page of the set and has the most commands, and this job
+  is the slowest of the twelve.
+* ``workload_all.hex`` holds every page at both qualities, for the
+  throughput script.
+
+A job's rate is its output bytes over the cycles from its first input beat
+to its last output beat, with ``s_axis_tvalid`` and ``m_axis_tready`` high
+and a 16-cycle dictionary. The target holds for every web text, so the
+sustained figure (``FIGURE bytes_per_cycle``) is the lowest job rate. The
+run prints ``RATE MISS`` for a job below 0.5 bytes a cycle but does not fail
+on it, so that it still gives the activity for power and the gate-level
+checks. Sign-off's goal ``bench_bytes_per_cycle`` and the throughput script
+judge the rate. ``FIGURE aggregate_bytes_per_cycle``
+divides all output bytes by the sum of the job cycles, and ``FIGURE
+literal_pct`` and ``FIGURE dict_pct`` are the highest shares of any job.
+The power window (``work_start_ns`` to ``work_end_ns``) runs from the first
+job's first input beat to the last job's last output beat.
+
+The jobs below were measured on the RTL at ``COPY_BYTES`` 8, with gperf
+3.2.1-1 and tcllib 2.0+dfsg-4. No job was left out. Three jobs miss the
+target, so sign-off's goal and the throughput script fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Bytes in
+     - Bytes out
+     - Literals
+     - Dictionary words
+     - Bytes a cycle
+   * - ``gperf.html`` q5
+     - 6,705
+     - 20,000
+     - 10.36 %
+     - 327 of 2,249
+     - 0.4548
+   * - ``gperf.html`` q11
+     - 5,503
+     - 20,000
+     - 6.62 %
+     - 753 of 1,919
+     - 0.4404
+   * - ``halfpipe.html`` q5
+     - 2,206
+     - 7,901
+     - 11.02 %
+     - 176 of 654
+     - 0.5182
+   * - ``halfpipe.html`` q11
+     - 1,925
+     - 7,901
+     - 6.71 %
+     - 253 of 626
+     - 0.4903
+   * - ``control.html`` q5
+     - 3,242
+     - 11,935
+     - 9.56 %
+     - 216 of 1,013
+     - 0.5399
+   * - ``control.html`` q11
+     - 2,784
+     - 11,935
+     - 6.07 %
+     - 340 of 917
+     - 0.5121
+   * - ``S3.html`` q5
+     - 4,361
+     - 20,000
+     - 8.38 %
+     - 274 of 1,258
+     - 0.7108
+   * - ``S3.html`` q11
+     - 3,715
+     - 20,000
+     - 5.61 %
+     - 447 of 1,148
+     - 0.6548
+   * - ``struct_tree.html`` q5
+     - 4,120
+     - 20,000
+     - 6.66 %
+     - 250 of 1,302
+     - 0.7381
+   * - ``struct_tree.html`` q11
+     - 3,569
+     - 20,000
+     - 4.68 %
+     - 385 of 1,188
+     - 0.6815
+   * - ``uri.html`` q5 (throughput script only)
+     - 4,635
+     - 20,000
+     - 6.94 %
+     - 270 of 1,483
+     - 0.6625
+   * - ``uri.html`` q11 (throughput script only)
+     - 3,985
+     - 20,000
+     - 4.72 %
+     - 437 of 1,342
+     - 0.6388
+
+The bench's set takes 282,083 cycles from the first input beat to the last
+output beat, with an aggregate of 0.568 bytes a cycle, and all six pages
+take 343,757 cycles at 0.582. The bench's run takes about 9 s of CPU at
+RTL. The model's cycle estimates are far above these rates (0.88 overlapped
+and 0.55 serial for ``gperf.html`` q11), so the target is judged on the RTL
+alone.
 
 Testbench
 ---------
@@ -425,7 +560,8 @@ Protocol checkers run in every run:
   no burst across a 4 KB boundary, at most four bursts outstanding, ARVALID
   and its fields held until ARREADY through a core reset too, no new request
   while the core reset is low, no request while beats of an earlier job are
-  owed, and RREADY low once nothing is owed.
+  owed, and RREADY low from the second cycle after the last owed beat is
+  taken.
 * The outputs of the reset table low during each reset.
 
 Each case is checked byte for byte against its image, together with STATUS,
@@ -441,9 +577,9 @@ groups of good streams share ``test=normal`` and the error groups share
      - What it checks
    * - ``test=normal``
      - Every case of ``normal.hex``, the 21 straddling words of
-       ``straddle.hex`` with a 4 KB-aligned ``DICT_BASE``, and the DR-4
+       ``straddle.hex`` with a 4 KB-aligned ``DICT_BASE``, the DR-4
        streams of ``dr4.hex`` with the second word requested while the first
-       word's data is held
+       word's data is held, and the copy rate below
    * - ``test=errors``
      - Every case of ``limits.hex`` and ``malformed.hex``: outcome and code,
        the output prefix and its closing beat, the input taken up to TLAST,
@@ -488,7 +624,13 @@ groups of good streams share ``test=normal`` and the error groups share
        beats owed from before a core reset, which the memory then forgets,
        once after the core reset while RREADY waits for them and once during
        it, and ``m_axi_aresetn`` while idle with a job started at once. Each
-       is followed by a checked job
+       is followed by a checked job. ``m_axi_aresetn`` for two cycles while
+       a request of the running job waits for ARREADY, in three passes (a
+       whole word, the second half of a word split at 4 KB with the first
+       half's beat owed, and with it taken), then ARREADY high and every
+       burst answered 16 cycles later: no request is taken, no data beat
+       leaves, the job stays BUSY until ABORT ends it, and the next job
+       decodes
    * - ``test=registers``
      - Every register, SLVERR cases, START with ABORT, byte strobes, writes
        with AW before W and W before AW, three to six cycles apart, no beat
@@ -502,20 +644,27 @@ groups of good streams share ``test=normal`` and the error groups share
        read returns DONE, no later read loses it, ``irq`` stays high, and
        IRQ_STATUS keeps the bit until the W1C write
    * - ``test=workload``
-     - The sustained workload with ``m_axis_tready`` and ``s_axis_tvalid``
-       held high; prints ``FIGURE bytes_per_cycle``, ``FIGURE literal_pct``
-       and ``FIGURE dict_pct``, then holds an idle window for the power
-       figures
+     - The jobs of ``build/workload/workload.hex`` one after another, with
+       ``m_axis_tready`` and ``s_axis_tvalid`` held high, each checked byte
+       for byte. Prints each job's rate and shares, the lowest rate as
+       ``FIGURE bytes_per_cycle`` and the work window, then holds an idle
+       window for the power figures. ``+workload=workload_all`` runs every
+       page at both qualities
+   * - ``test=copy_rate``
+     - Every case of ``copy_rate.hex`` with the sink always ready, at the
+       width that the ID register reports: the copy's output beats, first
+       to last, take at most ceil(4000 / ``COPY_BYTES``) + 2 cycles. The two
+       cycles allow for a first line shared with earlier bytes and a part
+       last beat. Runs inside ``test=normal`` and by hand
    * - ``test=normal +seed=2 +stress=1``
      - The same cases with heavier back-pressure and dictionary latencies of
        4 to 64 cycles
 
-All twelve runs take about 51 s of CPU together when every run passes, of
-which the four runs of the review cases take 12 s, and the bench builds in
-about 40 s. This is above the 40 s that sign-off asks for, and gate-level
-runs and mutants take longer in proportion. The bench keeps heavy tasks at
-one call site each, because Verilator inlines a task at every call and an
-earlier form of the bench took 29 minutes to compile.
+All twelve runs pass in sign-off's bench check in 29 s at four threads,
+and the bench builds in about 40 s. Gate-level runs and mutants take longer
+in proportion. The bench keeps heavy tasks at one call site each, because
+Verilator inlines a task at every call and an earlier form of the bench took
+29 minutes to compile.
 
 Surviving mutants
 -----------------
@@ -595,8 +744,14 @@ those that judge a layout or a netlist on the narrowed block as well.
        workload
    * - ``scripts/targets/throughput.sh``
      - none
-     - The workload run at RTL: at least 0.5 output bytes a cycle, literals
-       under a fifth of the bytes
+     - The workload at RTL on all six pages at both qualities: prints every
+       job's rate, and passes when each is at least 0.5 output bytes a cycle
+       with literals under a fifth of its bytes
+   * - ``scripts/targets/copy_rate.sh``
+     - ``copy_rate`` (CI)
+     - ``test=copy_rate`` at ``COPY_BYTES`` 8, 12 and 16, each from a copy
+       of ``rtl/bdec.v`` with only the default width changed, since the
+       bench may not override the design's parameters
    * - ``scripts/check_floorplan.tcl``
      - ``check_floorplan`` (CI)
      - The placed block against the floorplan and scan targets

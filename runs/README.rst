@@ -57,6 +57,15 @@ Area is the standard-cell area without taps, as placed.
      - not routed
      - 70,440 (synthesized, width 8)
      - 8,117 (synthesized, width 8)
+   * - `throughput-1 <throughput-1.rst>`_
+     - Bench workload on real web text, RTL only
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not counted
+     - not counted
    * - `ci-1 <ci-1.rst>`_
      - Global placement, CI settings
      - 5.0

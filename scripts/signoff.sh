@@ -98,6 +98,7 @@ need() {
 }
 
 step dictionary make dictionary
+step workload make workload
 step flow make final NUM_CORES="$cores"
 flow_ok=$?
 

@@ -489,6 +489,8 @@ module bdec_tb;
   longint  output_done_edge = 0;
   longint  last_output_edge = 0;
   realtime last_output_time = 0;
+  int      copy_first_beat = -1;      // output beat whose edge is kept in copy_first_edge
+  longint  copy_first_edge = 0;
 
   task automatic take_output_beat();
     int total_beats;
@@ -549,6 +551,9 @@ module bdec_tb;
       end
     end
 
+    if (sink_beats == copy_first_beat) begin
+      copy_first_edge = cycle + 1;
+    end
     sink_bytes += $countones(m_axis_tkeep);
     sink_beats++;
     last_output_edge = cycle + 1;
@@ -1443,6 +1448,7 @@ module bdec_tb;
     test_group("tests/cases/normal.hex", "normal", 1'b0);
     test_straddle(1'b0);
     test_group("tests/cases/dr4.hex", "dr4", 1'b0, 1'b0);
+    test_copy_rate();
   endtask
 
   task automatic test_errors();
@@ -1462,38 +1468,210 @@ module bdec_tb;
     end
   endtask
 
-  task automatic test_workload();
-    longint cycles;
-    real bytes_per_cycle;
-    real idle_start;
+  // COPY RATE
+  // Every case ends with one history copy of COPY_RATE_BYTES and no insert.
+  // From its first output beat to its last, the copy may take COPY_RATE_SLACK
+  // cycles more than its bytes over the copy width, so the latency before the
+  // first beat is left out. The slack is one cycle for a first line that the
+  // copy shares with earlier bytes and one for a last beat that it fills in
+  // part, which is 0.8% of the copy at 16 bytes.
+  localparam int COPY_RATE_BYTES = 4000;
+  localparam int COPY_RATE_SLACK = 2;
 
-    load_cases("tests/cases/workload.hex", 0, case_list);
+  // The smallest period of the copy's bytes is its distance.
+  function automatic int copy_distance(input int start, input int length);
+    bit periodic;
+
+    for (int distance = 1; distance <= start; distance++) begin
+      periodic = 1'b1;
+      for (int i = start; i < start + length && periodic; i++) begin
+        periodic = image[case_out_at + i] == image[case_out_at + i - distance];
+      end
+      if (periodic) begin
+        return distance;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_copy_rate();
+    logic [31:0] id;
+    int width;
+    int built_width;
+    int gap_pct;
+    int ready_pct;
+    int start;
+    int distance;
+    int allowed;
+    longint span;
+    real rate;
+    real lowest;
+    int slowest;
+    int slow;
+
+    load_cases("tests/cases/copy_rate.hex", 0, case_list);
+    case_label = "copy rate";
+    read_register(REG_ID, id);
+    width = int'(id[7:0]);
+    $display("FIGURE copy_bytes %0d", width);
+    if (!(width == 8 || width == 12 || width == 16)) begin
+      fail_now($sformatf("ID reads 0x%08h, which gives no allowed copy width", id));
+    end
+    if ($value$plusargs("copy_bytes=%d", built_width) && built_width != width) begin
+      fail_now($sformatf("ID reports a copy width of %0d, but the block was built for %0d", width, built_width));
+    end
+
+    gap_pct = source_gap_pct;
+    ready_pct = sink_ready_pct;
+    source_gap_pct = 0;
+    sink_ready_pct = 100;
+    allowed = (COPY_RATE_BYTES + width - 1) / width + COPY_RATE_SLACK;
+    lowest = 0.0;
+    slowest = 0;
+    slow = 0;
+    foreach (case_list[i]) begin
+      read_case(case_list[i]);
+      start = case_out_length - COPY_RATE_BYTES;
+      distance = copy_distance(start, COPY_RATE_BYTES);
+      if (start < 16 || distance == 0) begin
+        fail_now($sformatf("copy rate case %0d does not end with a copy of %0d bytes", i, COPY_RATE_BYTES));
+      end
+      copy_first_beat = start / 16;
+      copy_first_edge = 0;
+      run_case(case_list[i], $sformatf("copy rate case %0d, distance %0d", i, distance));
+      span = last_output_edge - copy_first_edge + 1;
+      rate = real'(COPY_RATE_BYTES) / real'(span);
+      $display("copy rate at %0d bytes: distance %0d from byte %0d of a line, %0d bytes in %0d cycles, %0.2f bytes a cycle",
+               width, distance, start % 16, COPY_RATE_BYTES, span, rate);
+      if (copy_first_edge == 0 || span > allowed) begin
+        slow++;
+      end
+      if (i == 0 || rate < lowest) begin
+        lowest = rate;
+        slowest = distance;
+      end
+    end
+    copy_first_beat = -1;
+    source_gap_pct = gap_pct;
+    sink_ready_pct = ready_pct;
+    $display("FIGURE copy_rate_lowest %0.3f", lowest);
+
+    // Every case is measured before the run stops.
+    case_label = "copy rate";
+    if (slow != 0) begin
+      fail($sformatf("%0d of %0d copies took more than %0d cycles for %0d bytes at %0d bytes a cycle, the slowest %0.2f a cycle at distance %0d",
+                     slow, case_list.size(), allowed, COPY_RATE_BYTES, width, lowest, slowest));
+    end
+  endtask
+
+  task automatic test_workload();
+    string   set_name;
+    string   names [$];
+    string   misses [$];                 // failed only after every job has run
+    int      slow_jobs;
+    string   line;
+    int      fd;
+    longint  busy_cycles;                // sum over the jobs
+    longint  job_cycles;
+    longint  first_edge;
+    longint  total_bytes;
+    real     rate;
+    real     lowest_rate;
+    int      lowest_job;
+    int      highest_literal;
+    int      highest_dictionary;
+    realtime work_start;
+    real     idle_start;
+
+    // JOB LIST
+    set_name = "workload";
+    void'($value$plusargs("workload=%s", set_name));
+    load_cases({"build/workload/", set_name, ".hex"}, 0, case_list);
+    fd = $fopen({"build/workload/", set_name, ".txt"}, "r");
+    if (fd == 0) begin
+      fail_now($sformatf("cannot open build/workload/%s.txt (run make workload)", set_name));
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == 8'h0a) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      names.push_back(line);
+    end
+    $fclose(fd);
+    if (names.size() != case_list.size()) begin
+      fail_now($sformatf("build/workload/%s.txt names %0d jobs for %0d cases", set_name, names.size(),
+                         case_list.size()));
+    end
+
     source_gap_pct = 0;
     sink_ready_pct = 100;
     u_memory.arready_pct = 100;
     u_memory.rvalid_gap_pct = 0;
     set_traffic(16, 16);
-
-    prepare_case(case_list[0], "workload");
     set_base(random_base(1'b0));
     set_irq_enable(32'h3);
-    source_active = 1'b1;
-    wait_cycles(4);
-    start_job();
-    await_end(WAIT_IRQ_STATUS);
-    check_outcome();
 
-    cycles = last_output_edge - first_input_edge;
-    bytes_per_cycle = real'(case_out_length) / real'(cycles);
-    $display("FIGURE cycles %0d", cycles);
-    $display("FIGURE output_bytes %0d", case_out_length);
-    $display("FIGURE bytes_per_cycle %0.4f", bytes_per_cycle);
-    $display("FIGURE literal_pct %0.2f", real'(case_literal) / 100.0);
-    $display("FIGURE dict_pct %0.2f", real'(case_dictionary) / 100.0);
-    $display("FIGURE work_start_ns %0.3f", first_input_time);
+    // JOBS
+    total_bytes = 0;
+    busy_cycles = 0;
+    slow_jobs = 0;
+    lowest_rate = 0.0;
+    lowest_job = 0;
+    highest_literal = 0;
+    highest_dictionary = 0;
+    foreach (case_list[i]) begin
+      prepare_case(case_list[i], {"workload ", names[i]});
+      source_active = 1'b1;
+      wait_cycles(4);
+      start_job();
+      await_end(WAIT_IRQ_STATUS);
+      check_outcome();
+      if (i == 0) begin
+        first_edge = first_input_edge;
+        work_start = first_input_time;
+      end
+
+      job_cycles = last_output_edge - first_input_edge;
+      rate = real'(case_out_length) / real'(job_cycles);
+      $display("JOB %0d %s: %0d bytes in %0d cycles, %0.4f bytes a cycle, literals %0.2f%%, dictionary words %0.2f%%",
+               i, names[i], case_out_length, job_cycles, rate, real'(case_literal) / 100.0,
+               real'(case_dictionary) / 100.0);
+      // The rate is judged by sign-off's goal and by the throughput script,
+      // not here, so that the run still gives the activity for power and
+      // the gate-level checks when the target is missed.
+      if (rate < 0.5) begin
+        $display("RATE MISS %s: %0.4f output bytes per cycle, below the required 0.5", names[i], rate);
+        slow_jobs++;
+      end
+      if (case_literal >= 2000) begin
+        misses.push_back($sformatf("%s: literals are %0.2f%% of its bytes, at least a fifth", names[i],
+                                   real'(case_literal) / 100.0));
+      end
+      if (i == 0 || rate < lowest_rate) begin
+        lowest_rate = rate;
+        lowest_job = i;
+      end
+      highest_literal = case_literal > highest_literal ? case_literal : highest_literal;
+      highest_dictionary = case_dictionary > highest_dictionary ? case_dictionary : highest_dictionary;
+      total_bytes += case_out_length;
+      busy_cycles += job_cycles;
+    end
+
+    // The sustained figure is the slowest job's, because the target holds for every page.
+    $display("slowest job: %s", names[lowest_job]);
+    $display("FIGURE jobs %0d", case_list.size());
+    $display("FIGURE slow_jobs %0d", slow_jobs);
+    $display("FIGURE cycles %0d", last_output_edge - first_edge);
+    $display("FIGURE output_bytes %0d", total_bytes);
+    $display("FIGURE bytes_per_cycle %0.4f", lowest_rate);
+    $display("FIGURE aggregate_bytes_per_cycle %0.4f", real'(total_bytes) / real'(busy_cycles));
+    $display("FIGURE literal_pct %0.2f", real'(highest_literal) / 100.0);
+    $display("FIGURE dict_pct %0.2f", real'(highest_dictionary) / 100.0);
+    $display("FIGURE work_start_ns %0.3f", work_start);
     $display("FIGURE work_end_ns %0.3f", last_output_time);
-    if (bytes_per_cycle < 0.5) begin
-      fail($sformatf("%0.4f output bytes per cycle, below the required 0.5", bytes_per_cycle));
+    foreach (misses[i]) begin
+      case_label = "workload";
+      fail(misses[i]);
     end
 
     // IDLE WINDOW
@@ -2348,6 +2526,119 @@ module bdec_tb;
     length = m_axi_arlen;
   endtask
 
+  // M_AXI_ARESETN WHILE A WORD'S REQUEST WAITS
+  // The memory's reset ends the request, so the word never arrives, and the
+  // job must wait for it until ABORT. The stream is straddle_all, whose first
+  // word follows one literal byte, so no data beat may leave. Pass 0 holds
+  // that word's only burst, with a base off the 4 KB grid. Passes 1 and 2 use
+  // a 4 KB-aligned base and hold the second half of the split word, with the
+  // first half's beat still owed and already taken.
+  localparam int WAIT_WORD_OFFSET = 8191;   // word 819, five bytes
+  localparam int WAIT_WORD_LEAD = 1;        // output bytes before it
+  localparam int WAIT_WINDOW = 600;         // cycles watched after the reset
+
+  task automatic dictionary_reset_word_waiting(input int at, input int pass);
+    logic [31:0] base;
+    logic [31:0] offset;
+    logic [7:0]  length;
+    longint limit;
+    int waiting;
+    int owed;
+    int bursts;
+    bit requested;
+    int gap_pct;
+    int ready_pct;
+    int arready_pct;
+
+    read_case(at);
+    for (int i = 0; i < 5; i++) begin
+      if (image[case_out_at + WAIT_WORD_LEAD + i] != u_memory.dictionary[WAIT_WORD_OFFSET + i][7:0]) begin
+        fail_now("straddle_all does not start with one byte and word 819");
+      end
+    end
+    gap_pct = source_gap_pct;
+    ready_pct = sink_ready_pct;
+    arready_pct = u_memory.arready_pct;
+    source_gap_pct = 0;
+    sink_ready_pct = 100;
+    u_memory.arready_pct = 100;
+    set_traffic(16, 16);
+
+    prepare_case(at, pass == 0 ? "m_axi_aresetn while a word's request waits"
+                 : $sformatf("m_axi_aresetn while the second half of a split word waits, first half %s",
+                             pass == 1 ? "owed" : "taken"));
+    base = random_base(pass != 0);
+    if (base[11:0] == 12'h0 && pass == 0) begin
+      base += 32'h10;
+    end
+    set_base(base);
+    set_irq_enable(32'h3);
+    if (pass == 0) begin
+      u_memory.arready_hold = 1'b1;
+    end else begin
+      u_memory.hold_after_bursts = 1;
+    end
+    sink_prefix_only = 1'b1;
+    sink_length = WAIT_WORD_LEAD;
+    start_job();
+
+    // REQUEST WAITING
+    limit = cycle + 4000;
+    waiting = 0;
+    while (waiting < 3 && cycle < limit) begin
+      @(negedge clk);
+      waiting = m_axi_arvalid && !m_axi_arready && !(pass == 2 && u_memory.owed_beats != 0) ? waiting + 1 : 0;
+    end
+    if (waiting < 3) begin
+      fail_now("no dictionary request came to wait for ARREADY");
+    end
+    offset = m_axi_araddr - base;
+    length = m_axi_arlen;
+    owed = u_memory.owed_beats;
+    $display("m_axi_aresetn with a request at dictionary offset %0d, ARLEN %0d, waiting and %0d beats owed",
+             offset, length, owed);
+    if ((pass == 0 && (offset != 32'd8176 || length != 8'd1 || u_memory.job_bursts != 0))
+        || (pass != 0 && (offset != 32'd8192 || length != 8'd0 || u_memory.job_bursts != 1))) begin
+      fail_now("the request waiting is not the one of word 819 that this pass holds");
+    end
+    if (pass == 1 && owed == 0) begin
+      fail_now("the first half's beat was taken before the reset");
+    end
+
+    disturbed = 1'b1;
+    dictionary_reset_pulse(2);
+    bursts = u_memory.bursts;
+    u_memory.hold_after_bursts = 0;
+    u_memory.arready_hold = 1'b0;
+
+    // NOTHING MORE FOR THIS JOB
+    requested = 1'b0;
+    for (int i = 0; i < WAIT_WINDOW; i++) begin
+      @(negedge clk);
+      if (m_axi_arvalid && !requested) begin
+        fail($sformatf("request at 0x%08h after m_axi_aresetn ended the request of the word the job waits for",
+                       m_axi_araddr));
+        requested = 1'b1;
+      end
+    end
+    poll_busy(4, 32'h3, "while the job waits for a word whose request the memory's reset ended");
+    expect_register(REG_OUT_COUNT, sink_bytes);
+    abort_job();
+    if (!sink_closed) begin
+      fail("no closing beat with TKEEP 0 and TLAST after ABORT");
+    end
+    if (u_memory.bursts != bursts) begin
+      fail($sformatf("%0d dictionary requests taken after m_axi_aresetn", u_memory.bursts - bursts));
+    end
+
+    source_gap_pct = gap_pct;
+    sink_ready_pct = ready_pct;
+    u_memory.arready_pct = arready_pct;
+    default_traffic();
+    stop_on_failure();
+    run_case(at, "job after ABORT of a job whose word the memory's reset lost", 1'b1);
+  endtask
+
   task automatic test_dict_reset();
     int held;
     int owed;
@@ -2483,6 +2774,12 @@ module bdec_tb;
       close_job();
       default_traffic();
       run_case(case_list[pass], "job after m_axi_aresetn cleared the beats owed");
+    end
+
+    // M_AXI_ARESETN WHILE A WORD'S REQUEST WAITS
+    load_cases("tests/cases/straddle.hex", REGION_BYTES, probe_list);
+    for (int pass = 0; pass < 3; pass++) begin
+      dictionary_reset_word_waiting(probe_list[0], pass);
     end
 
     // M_AXI_ARESETN WHILE IDLE, THEN A JOB AT ONCE
@@ -2635,6 +2932,7 @@ module bdec_tb;
       "malformed":   test_group("tests/cases/malformed.hex", "malformed", 1'b0);
       "straddle":    test_straddle();
       "dr4":         test_group("tests/cases/dr4.hex", "dr4", 1'b0);
+      "copy_rate":   test_copy_rate();
       "context":     test_context();
       "core_reset":  test_core_reset();
       "lite_reset":  test_lite_reset();

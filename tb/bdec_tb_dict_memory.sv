@@ -27,6 +27,7 @@ module bdec_tb_dict_memory (
   int           latency_max = 16;
   int           arready_pct = 100;
   bit           arready_hold = 1'b0;     // ARREADY stays low while set
+  int           hold_after_bursts = 0;   // set arready_hold once the job has this many bursts, 0 for never
   longint       stale_release = 0;       // beats of an earlier job wait for this cycle
   int           rvalid_gap_pct = 0;
   bit           requests_allowed = 1'b0;
@@ -210,6 +211,9 @@ module bdec_tb_dict_memory (
         holding = 1'b1;
       end
       job_bursts++;
+      if (hold_after_bursts != 0 && job_bursts == hold_after_bursts) begin
+        arready_hold = 1'b1;
+      end
       burst.due = cycle + 1 + (holding ? hold_limit : latency);
       burst.stale = 1'b0;
     end

@@ -19,7 +19,7 @@ done
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/targets
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-mkdir -p "$work/run/tests/cases" "$work/run/build"
+mkdir -p "$work/run/build"
 work=$(cd "$work" && pwd)
 odb=$(cd "$(dirname "$odb")" && pwd)/$(basename "$odb")
 [ -z "$spef" ] || spef=$(cd "$(dirname "$spef")" && pwd)/$(basename "$spef")
@@ -37,15 +37,9 @@ sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' "$work/netlist.v" >"$work/netlist_rvt.v"
 # BENCH CASES
 
 # The bench reads its cases and the dictionary by relative path.
-python3 - "$root" "$work/run/tests/cases" >"$work/cases.log" 2>&1 <<'PYTHON' || fail "the workload case could not be generated"
-import pathlib
-import sys
-root = pathlib.Path(sys.argv[1])
-sys.path[:0] = [str(root / "tests" / "gen"), str(root / "model")]
-import make_cases
-make_cases.generate(pathlib.Path(sys.argv[2]), ["workload"], False)
-PYTHON
+[ -f "$root/build/workload/workload.hex" ] || fail "build/workload/workload.hex is missing (make workload)"
 [ -f "$root/build/dictionary/dictionary.hex" ] || fail "build/dictionary/dictionary.hex is missing (make dictionary)"
+ln -sfn "$root/build/workload" "$work/run/build/workload"
 ln -sfn "$root/build/dictionary" "$work/run/build/dictionary"
 
 # SIMULATION

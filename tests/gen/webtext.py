@@ -84,66 +84,7 @@ def page(generator, size, fresh=0.0):
     return "".join(parts).encode()[:size]
 
 
-# PARSING INTO COMMANDS
-
-def dictionary_index():
-    index = {}
-    for length in range(4, 25):
-        for number in range(1 << SIZE_BITS[length]):
-            start = OFFSETS[length] + number * length
-            text = DICTIONARY[start:start + length]
-            index.setdefault(text[:4], []).append((length, number, text))
-    return index
-
-
-WINDOW = 16368
-MIN_MATCH = 4
-
-
-def lz_commands(data, use_dictionary=True, max_chain=64):
-    words = dictionary_index() if use_dictionary else {}
-    heads = {}
-    commands = []
-    pending = bytearray()
-    position = 0
-    while position < len(data):
-        best_length = 0
-        best_distance = 0
-        key = data[position:position + 4]
-        for candidate in reversed(heads.get(key, [])[-max_chain:]):
-            distance = position - candidate
-            if distance > WINDOW:
-                break
-            length = 0
-            while position + length < len(data) and data[candidate + length] == data[position + length]:
-                length += 1
-            if length > best_length:
-                best_length = length
-                best_distance = distance
-        best_word = None
-        for length, number, text in words.get(key, []):
-            if length > best_length + 2 and data[position:position + length] == text:
-                if best_word is None or length > best_word[0]:
-                    best_word = (length, number)
-        if best_word is not None:
-            commands.append(word(best_word[0], best_word[1], 0, insert=bytes(pending)))
-            step = best_word[0]
-        elif best_length >= MIN_MATCH:
-            commands.append(copy(best_length, best_distance, insert=bytes(pending)))
-            step = best_length
-        else:
-            pending.append(data[position])
-            heads.setdefault(key, []).append(position)
-            position += 1
-            continue
-        pending = bytearray()
-        for offset in range(step):
-            heads.setdefault(data[position + offset:position + offset + 4], []).append(position + offset)
-        position += step
-    if pending:
-        commands.append(lit(bytes(pending)))
-    return commands
-
+# COMMAND LISTS
 
 def dictionary_heavy_commands(generator, size):
     words = [(length, generator.randrange(1 << SIZE_BITS[length])) for length in range(4, 13) for _ in range(6)]
