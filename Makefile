@@ -42,21 +42,21 @@ ROUTE_FILES :=
 # At most three ECO rounds, each on the last one's result; a round that
 # finds nothing to repair ends them.
 ECO_ROUNDS := 1 2 3
-ECO_FILES := flow/scripts/eco_lib.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl
+ECO_FILES := flow/scripts/eco_lib.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl \
+	flow/scripts/eco_access.tcl
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 
 # A round whose detailed route stops on DRT-1231 (a pin of an untouched net
 # without access) is run again with that net routed too, up to three times,
 # each adding the pin that stopped the try before: $(1) is the flow command,
-# $(2) the logs folder, $(3) the results folder. The base's route has not
-# met it, so only the narrowed rounds carry it.
+# $(2) the logs folder, $(3) the results folder, $(4) the round's script.
 define eco_access
 { pins=$(abspath $(3))/5_4_eco_access_$$round.txt; log=$(2)/5_4_eco_$$round.log; : >$$pins; \
   for try in 1 2 3; do \
     sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1 >>$$pins; \
     [ -s $$pins ] && [ $$(wc -l <$$pins) -eq $$try ] || exit 1; \
     $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_access.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_access_$$try \
-      BDEC_ECO_INPUT=$$input BDEC_ECO_ACCESS_FILE=$$pins && break; \
+      BDEC_ECO_INPUT=$$input BDEC_ECO_ACCESS_FILE=$$pins BDEC_ECO_SCRIPT=$(4) && break; \
     log=$(2)/5_4_eco_$${round}_access_$$try.log; \
     [ $$try -lt 3 ] || exit 1; \
   done; }
@@ -148,7 +148,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
 	    BDEC_ECO_INPUT=$$input || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    BDEC_ECO_INPUT=$$input || exit 1; \
+	    BDEC_ECO_INPUT=$$input || $(call eco_access,$(ORFS),$(FLOW_DIR)/logs/asap7/bdec/base,$(RESULTS),eco.tcl); \
 	  [ ! -f $(RESULTS)/5_4_eco.clean ] || break; \
 	  input=5_route.odb; \
 	done
@@ -227,7 +227,7 @@ $(NARROW_STAMPS)/route.sum: $(NARROW_STAMPS)/grt.sum FORCE
 	$(call stamp,route,$< $(ROUTE_FILES) flow/scripts/narrow_escape.tcl,$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/eco.sum: $(NARROW_STAMPS)/route.sum FORCE
-	$(call stamp,eco,$< $(ECO_FILES) flow/scripts/narrow_eco.tcl flow/scripts/eco_access.tcl,$(NARROW_STAMPS))
+	$(call stamp,eco,$< $(ECO_FILES) flow/scripts/narrow_eco.tcl,$(NARROW_STAMPS))
 
 $(NARROW_STAMPS)/final.sum: $(NARROW_STAMPS)/eco.sum FORCE
 	$(call stamp,final,$< $(FINAL_FILES),$(NARROW_STAMPS))
@@ -272,7 +272,7 @@ $(NARROW_STAMPS)/eco.done: $(NARROW_STAMPS)/eco.sum $(NARROW_STAMPS)/route.done
 	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
 	    BDEC_ECO_INPUT=$$input || exit 1; \
 	  $(NARROW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/narrow_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    BDEC_ECO_INPUT=$$input || $(call eco_access,$(NARROW_ORFS),$(NARROW_DIR)/logs/asap7/bdec/narrow,$(NARROW_RESULTS)); \
+	    BDEC_ECO_INPUT=$$input || $(call eco_access,$(NARROW_ORFS),$(NARROW_DIR)/logs/asap7/bdec/narrow,$(NARROW_RESULTS),narrow_eco.tcl); \
 	  [ ! -f $(NARROW_RESULTS)/5_4_eco.clean ] || break; \
 	  input=5_route.odb; \
 	done

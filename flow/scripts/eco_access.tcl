@@ -34,6 +34,6 @@ proc detailed_route {args} {
   bdec_detailed_route {*}$args
 }
 
-# The narrowed round's own wrapper of eco.tcl (setup repair without buffer
-# removal).
-source [file join [file dirname [info script]] narrow_eco.tcl]
+# The round's own script: eco.tcl for the base, narrow_eco.tcl (setup repair
+# without buffer removal) for the narrowed block.
+source [file join [file dirname [info script]] $::env(BDEC_ECO_SCRIPT)]
