@@ -403,8 +403,8 @@ Outline change
 --------------
 
 The base floorplan keeps every macro and every north or south pin west of the
-narrowed outline's edge at 8/9 of the width. The narrowed die is 321.916 by
-165.624 um, the base die less a full-height strip of 37.692 um on the east:
+narrowed outline's edge at 8/9 of the width. The narrowed die is 321.754 by
+165.624 um, the base die less a full-height strip of 37.854 um on the east:
 the frozen netlist at 54% of the narrowed core (specification, Narrowed
 outline).
 North, south and west pins keep their exact places, layers and shapes. The

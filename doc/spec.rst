@@ -536,11 +536,10 @@ Core width
 Utilization keeps the floorplan-stage definition above. The core keeps its
 height (161.46 um) and its west edge, so its width is the frozen netlist's
 area over 54% of the height. The strip step prints the figures from the base
-floorplan database; those below are the frozen RTL's netlist, as the strip
-step printed them from signoff-6's floorplan database (run narrow-4). The
-first derivation, on signoff-3's netlist before the freeze (27,572.7 um2,
-run narrow-1), gave a core of 316.224 um and a die of 320.296 um; the frozen
-netlist is 141.6 um2 larger, and the outline follows it.
+floorplan database; those below are the frozen netlist of commit 6317075, as
+the strip step printed them in run signoff-12. The outline follows the
+netlist, so it moved with each netlist that was signed off (320.296 um on
+signoff-3's, 321.916 um on the RTL before commit 6317075).
 
 .. list-table::
    :header-rows: 1
@@ -549,32 +548,32 @@ netlist is 141.6 um2 larger, and the outline follows it.
      - Value
      - From
    * - Netlist at the base floorplan, macros included
-     - 27,714.3 um2
-     - base ``2_1_floorplan.odb`` (48.28% of 355.536 x 161.46 um)
+     - 27,698.9 um2
+     - base ``2_1_floorplan.odb`` (48.25% of 355.536 x 161.46 um)
    * - Core width at 54%
-     - 27,714.3 / (0.54 x 161.46) = 317.87 um
+     - 27,698.9 / (0.54 x 161.46) = 317.69 um
      -
    * - Core width on the site grid
-     - 317.844 um, 54.00%
+     - 317.682 um, 54.00%
      - the strip step
    * - Strip
-     - 355.536 - 317.844 = 37.692 um
+     - 355.536 - 317.682 = 37.854 um
      -
    * - Core
-     - (2.052, 2.160) to (319.896, 163.620) um
+     - (2.052, 2.160) to (319.734, 163.620) um
      - west, south and north margins of the base
    * - Die
-     - 321.916 x 165.624 um, 53,317.0 um2
+     - 321.754 x 165.624 um, 53,290.2 um2
      - the base's 2.02 um east margin
 
 The plan's one ninth would be 8/9 of 355.536 um, 316.032 um; the frozen
-netlist's core is 1.81 um wider, so the new core edge lies that far east of
+netlist's core is 1.65 um wider, so the new core edge lies that far east of
 the line that the grid and the macro rows were first laid out for. The
 narrowed macro rows and straps are derived again for the real core (see
 below).
 
-The stripped netlist enters the narrowed floorplan at 27,205.8 um2, which the
-strip step reports as 53.01% (run narrow-4). The difference, 508.5 um2, is
+The stripped netlist enters the narrowed floorplan at 27,194.9 um2, which the
+strip step reports as 53.02% (run signoff-12). The difference, 504.0 um2, is
 mostly the synthesis buffers that the base floorplan netlist still held and
 that the base's global placement removed (6,736 cells, 506 um2, on
 signoff-3's netlist in run narrow-1). The 54% is taken on the base

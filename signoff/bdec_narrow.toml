@@ -166,19 +166,17 @@ sources.VSS = [
 # OUTLINE
 
 # The die that the chip top leaves the block: the base die less a
-# full-height strip of 37.692 um, 321.916 x 165.624 um (53,317.0 um2). The
-# width is the frozen netlist's floorplan-stage area (27,714.3 um2) over 54%
+# full-height strip of 37.854 um, 321.754 x 165.624 um (53,290.2 um2). The
+# width is the frozen netlist's floorplan-stage area (27,698.9 um2) over 54%
 # of the core height, on the site grid, with the base's margins; the
-# derivation is in the specification's Narrowed outline section. The first
-# figures here (320.296 um, 53,049 um2) came from signoff-3's netlist,
-# before the RTL was frozen.
+# derivation is in the specification's Narrowed outline section.
 [[goal]]
 figure = "die_area_um2"
-max = 53317.1
+max = 53290.3
 
 [[goal]]
 figure = "die_width_um"
-max = 321.916
+max = 321.754
 
 # The frozen netlist fills 54% of the narrowed core at the floorplan stage.
 # Sign-off counts the placed layout, with the tree, the repair buffers and
