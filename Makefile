@@ -44,6 +44,7 @@ ROUTE_FILES :=
 ECO_ROUNDS := 1 2 3
 ECO_FILES := flow/scripts/eco_lib.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl \
 	flow/scripts/eco_access.tcl
+CLOCK_VT_FILES := flow/scripts/clock_vt.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_check.tcl
 FINAL_FILES := flow/scripts/pre_final_report.tcl
 
 # A round whose detailed route stops on DRT-1231 (a pin of an untouched net
@@ -97,7 +98,10 @@ $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	$(call stamp,eco,$< $(ECO_FILES))
 
-$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
+$(STAMPS)/clock_vt.sum: $(STAMPS)/eco.sum FORCE
+	$(call stamp,clock_vt,$< $(CLOCK_VT_FILES))
+
+$(STAMPS)/final.sum: $(STAMPS)/clock_vt.sum FORCE
 	$(call stamp,final,$< $(FINAL_FILES))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -142,7 +146,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 # and reports it. Extraction never runs in the session that writes the
 # database (flow/scripts/eco_lib.tcl says why).
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco.clean
+	rm -f $(RESULTS)/5_4_eco.clean $(RESULTS)/5_4_eco.odb
 	input=5_route_pre_eco.odb; \
 	for round in $(ECO_ROUNDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
@@ -153,17 +157,32 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	  input=5_route.odb; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
+# The clock stage (flow/scripts/clock_vt.tcl) reads the ECO stage's result,
+# 5_4_eco.odb, and writes 5_route.odb; eco_check.tcl then extracts and
+# reports that. A build whose ECO stage ran before this stage existed holds
+# its ECO result only in 5_route.odb, which is copied first.
+$(STAMPS)/clock_vt.done: $(STAMPS)/clock_vt.sum $(STAMPS)/eco.done
+	[ -f $(RESULTS)/5_4_eco.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt_extract \
+	  BDEC_CLOCK_VT_STEP=extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt \
+	  BDEC_CLOCK_VT_STEP=swap
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_5_clock_vt_check
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/clock_vt.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
 
-.PHONY: synth floorplan global_place place cts grt route eco final
+.PHONY: synth floorplan global_place place cts grt route eco clock_vt final
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+clock_vt: $(STAMPS)/clock_vt.done
 final: $(STAMPS)/final.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
