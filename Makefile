@@ -347,7 +347,7 @@ narrow_target_skew_typical:
 narrow_target_skew_fast:
 	$(NARROW_SKEW) RUN_LOG_NAME_STEM=skew_fast TARGET_CORNER=fast TARGET_SPEF=$(abspath $(TARGET_SPEF_FAST))
 
-narrow_target_idle_power: dictionary workload
+narrow_target_idle_power: dictionary
 	scripts/targets/idle_power.sh $(NARROW_TARGET_ODB) $(NARROW_DIR)/targets/idle_power $(TARGET_SPEF_TYPICAL)
 
 # North, south and west pins where the base has them, east pins on the
@@ -416,7 +416,10 @@ check_cases: dictionary
 	python3 tests/gen/make_cases.py --check
 
 # The workload pages come from installed packages (gperf, tcllib), so the
-# cases are built here and never committed.
+# cases are built here and never committed. The target empties its folder,
+# so no other target depends on it: the idle-power script runs beside the
+# throughput script in a whole sign-off and reads the cases that this target
+# wrote before them.
 .PHONY: workload
 workload:
 	rm -rf build/workload
@@ -478,7 +481,7 @@ target_skew_typical:
 target_skew_fast:
 	$(SKEW) RUN_LOG_NAME_STEM=skew_fast TARGET_CORNER=fast TARGET_SPEF=$(abspath $(TARGET_SPEF_FAST))
 
-target_idle_power: dictionary workload
+target_idle_power: dictionary
 	scripts/targets/idle_power.sh $(TARGET_ODB) build/targets/idle_power $(TARGET_SPEF_TYPICAL)
 
 # A long history copy at each allowed copy width, one bench build a width
