@@ -3,6 +3,10 @@ Integration notes
 
 These notes cover what the chip top must provide around Quarto-BDEC, what it
 can assume of the block, and how it uses the views that we hand over.
+Each figure names the run that gave it. Runs before signoff-12 measured the
+layouts of the netlist before commit 6317075, whose two RTL mends moved the
+layout, so their port timings are of that layout and are measured again on
+the views of each new build.
 
 Views
 -----
@@ -373,14 +377,15 @@ Power and IR drop
 
 * The block's supply pins are its M9 straps. Sign-off's static drop assumes
   bumps at a 50 um pitch for each rail landing directly on those straps.
-* The base block takes 1.59% of the 2% budget on VSS (11.1 mV) and 1.49%
-  on VDD (10.4 mV), with each SRAM at 2.5 mW (run signoff-7). That leaves
-  0.41% on VSS and 0.51% on VDD for any level between the bumps and the
+* The base block takes 1.26% of the 2% budget on VSS (8.8 mV) and 1.16%
+  on VDD (8.1 mV), with each SRAM at 2.5 mW (run signoff-12). That leaves
+  0.74% on VSS and 0.84% on VDD for any level between the bumps and the
   block, so the chip must land its bumps on the block's straps at that
-  pitch. The narrowed block, whose grid has M5 straps at half pitch, takes
-  1.21% on VSS (8.5 mV) and 0.89% on VDD (6.2 mV) (run signoff-10), which
-  leaves 0.79% and 1.11%.
-* Power on the workload at TT with extracted parasitics (run signoff-7):
+  pitch. The narrowed block of the earlier netlist, whose grid has M5
+  straps at half pitch, took 1.21% on VSS and 0.89% on VDD (run
+  signoff-10).
+* Power on the workload (the gperf manual job of the bench) at TT with
+  extracted parasitics (run signoff-12):
 
   .. list-table::
      :header-rows: 1
@@ -388,16 +393,16 @@ Power and IR drop
      * - Figure
        - Power
      * - Whole block, busy
-       - 83.4 mW (narrowed: 82.8 mW, run signoff-10)
+       - 83.9 mW
      * - 13 SRAMs, estimate
        - 62.5 mW
      * - Standard cells, busy: clock network, sequential, combinational
-       - 20.9 mW: 11.4, 8.0 and 1.5 mW
+       - 21.4 mW: 11.9, 8.0 and 1.4 mW
      * - Leakage
        - 1.8 mW
      * - Standard cells, idle with clocks running
-       - 1.073 mW, 5.2% of the busy 20.728 mW measured the same way (own
-         script; narrowed: 0.957 mW, 4.8% of 20.042 mW, run signoff-10)
+       - 0.985 mW, 4.6% of the busy 21.230 mW measured the same way (own
+         script)
 
 Outline change
 --------------

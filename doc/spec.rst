@@ -403,6 +403,14 @@ The plan is the size that the design measures:
   74,319 after the clock tree and its hold repair on the frozen RTL (run
   cells-1), and 74,112 on the final layout of run signoff-3
 
+The two mends of commit 6317075 add 67 cells at synthesis, all in the
+dictionary port, since the copy engine's change applies only at
+``COPY_BYTES`` 16. That RTL has 70,874 cells at synthesis and 75,191 as
+placed on the final layout of run signoff-12, 1.6% above the plan's range.
+Of the 459 cells it adds as placed to the earlier netlist's last layout,
+67 come from synthesis and the rest from this layout's tree, repair and hold
+buffers.
+
 The specification's sign-off limits set ``cells`` to 100,000, twice the
 first estimate, and the size check holds the synthesized netlist to 1.5
 times that. It is a ceiling, which the design meets, and not the plan.

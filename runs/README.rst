@@ -588,3 +588,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 74,732 base
      - not counted
+   * - `signoff-12 <signoff-12.rst>`_
+     - RTL of 6317075 from a clean clone: base routed, one ECO round (hold) with the DRT-1231 retry, clock stage (five buffers to SL, skew 83.6 to 67.7 ps at SS), SIGNOFF OPEN bdec (26 passed, the throughput goal open); narrowed global route on the first layout, narrowed stages started again
+     - base +17.3; narrowed +38.9 (global route)
+     - 0.0
+     - base +5.5 at FF
+     - 0
+     - 0
+     - 75,191 base
+     - 9,903.6 (sign-off's cell area)
