@@ -1,5 +1,5 @@
-signoff-12: the mended RTL laid out and signed off in the base outline
-=====================================================================
+signoff-12: the mended RTL laid out in the base outline
+=======================================================
 
 ``SIGNOFF_RECORD=1 make signoff NUM_CORES=12`` in a new folder
 (``build/release/r19``), from a clean clone of commit 6317075, the RTL with
