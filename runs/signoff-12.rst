@@ -136,8 +136,11 @@ die 321.754 by 165.624 um), and ``narrow_grt`` passed in 2,079 s: 742
 leaves balanced to 33.4 ps, no overflow, +38.9 ps setup and +10.0 ps hold
 on the global route's estimates. The clock stage changed the base database
 that the strip step reads, so the narrowed stages start again from the
-strip. The run went on into the narrowed stages when this record was written;
-their results belong to a later record.
+strip. ``narrow_grt`` then ran again from the strip (2,195 s) and repeated every
+figure above. The narrowed detailed route started at about 03:55 UTC and
+had read 28,709, 8,707 and 7,252 violations after its first three
+iterations when this record was written, at 04:40 UTC; the run is cut at
+the session's end, and its later stages belong to a later record.
 
 Not run or not met
 ------------------
