@@ -134,7 +134,10 @@ off (``make report_final``).
        build (run signoff-10) the narrowed block, on the real narrowed
        core with this row, routes clean, its ECO stage closes setup and
        hold, its sign-off gives ``SIGNOFF PASS bdec_narrow`` and passes
-       ``--release``, and the kept-pin check passes on both layouts.
+       ``--release``, and the kept-pin check passes on both layouts. On
+       the mended RTL of 6317075 (run signoff-13) the narrowed block again
+       routes clean and passes every check of its sign-off but the open
+       throughput goal, and the kept-pin check passes.
    * - DR-9
      - Feeding every M9 strap measures only the drop below M9 and hides the
        drop along it.

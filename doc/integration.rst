@@ -277,6 +277,13 @@ than 1 ns of slack. Sign-off's figure for an input is the worst of the
 endpoints whose worst path starts at it, so it can miss the input's own
 worst path and make the model look pessimistic there.
 
+The views of the current layouts (run signoff-13, before the driving cell
+and the mean's offset are taken out) read as follows. Base:
+setup at SS -197.7 to +58.5 ps at the inputs and -27.8 to -10.6 ps at the
+outputs; hold at FF -45.0 to +5.8 ps at the inputs and -18.8 to -12.3 ps
+at the outputs. Narrowed: setup -188.0 to +55.0 and -35.0 to -9.4 ps;
+hold -35.1 to +5.3 and -17.0 to -2.7 ps.
+
 The arc figures given above under Clocks, and under Resets and Scan below,
 come from the signoff-7 views, written before the derates were folded in.
 The derated models' setup and hold constraints at those pins are larger by
@@ -381,9 +388,8 @@ Power and IR drop
   on VDD (8.1 mV), with each SRAM at 2.5 mW (run signoff-12). That leaves
   0.74% on VSS and 0.84% on VDD for any level between the bumps and the
   block, so the chip must land its bumps on the block's straps at that
-  pitch. The narrowed block of the earlier netlist, whose grid has M5
-  straps at half pitch, took 1.21% on VSS and 0.89% on VDD (run
-  signoff-10).
+  pitch. The narrowed block, whose grid has M5 straps at half pitch,
+  takes 1.21% on VSS (8.4 mV) and 0.84% on VDD (5.9 mV) (run signoff-13).
 * Power on the workload (the gperf manual job of the bench) at TT with
   extracted parasitics (run signoff-12):
 

@@ -597,3 +597,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 75,191 base
      - 9,903.6 (sign-off's cell area)
+   * - `signoff-13 <signoff-13.rst>`_
+     - signoff-12's folder at f82a6a6: narrowed detailed route (clean), two ECO rounds (hold -13.2 to +8.1 ps), whole sign-off of both outlines: SIGNOFF OPEN bdec (26 passed) and SIGNOFF OPEN bdec_narrow (27 passed), the throughput goal open in both; every own script but throughput passes on both layouts
+     - base +17.3; narrowed +15.4
+     - 0.0
+     - base +5.5 at FF; narrowed +9.8 at FF
+     - 0
+     - 0
+     - 75,191 base; 73,449 narrowed
+     - 9,903.6 base; 9,581.7 narrowed (sign-off's cell area)

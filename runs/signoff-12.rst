@@ -139,8 +139,9 @@ that the strip step reads, so the narrowed stages start again from the
 strip. ``narrow_grt`` then ran again from the strip (2,195 s) and repeated every
 figure above. The narrowed detailed route started at about 03:55 UTC and
 had read 28,709, 8,707 and 7,252 violations after its first three
-iterations when this record was written, at 04:40 UTC; the run is cut at
-the session's end, and its later stages belong to a later record.
+iterations when this record was written, at 04:40 UTC; the run was cut at
+the session's end. The narrowed block was closed in the same folder by run
+signoff-13.
 
 Not run or not met
 ------------------
