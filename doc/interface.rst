@@ -316,13 +316,11 @@ Job flow
    been taken and no dictionary beat is owed, STATUS shows DONE and
    IRQ_STATUS.DONE is set. A request on ``m_axi_ar*`` that is not yet
    accepted, such as one held over a core reset, counts as owed for this
-   rule. Where the stream ends in its ``tlast`` beat, STATUS and IRQ_STATUS
-   show the outcome from the second ``clk`` edge after the last of these
-   handshakes, and ``irq`` rises one cycle later. Where beats follow the
-   stream's end, the outcome can come later (six edges after the input
-   ``tlast`` handshake were seen in simulation). STATUS.BUSY is set at the
-   ``clk`` edge after the START write's response is offered. A read whose
-   address is taken after that returns BUSY or the job's outcome.
+   rule. STATUS and IRQ_STATUS show the outcome from the second ``clk`` edge
+   after the last of these handshakes, and ``irq`` rises one cycle later.
+   STATUS.BUSY is set at the ``clk`` edge after the START write's response is
+   offered. A read whose address is taken after that returns BUSY or the
+   job's outcome.
 
 Each literal's context is formed from exactly the two bytes that precede it
 in the output, as RFC 7932 section 7.1 requires. This holds whatever the

@@ -556,6 +556,10 @@ Protocol checkers run in every run:
 * STATUS leaves BUSY, and ``irq`` rises, only once both TLAST beats have
   been taken and no dictionary beat is owed, for DONE, ERROR and ABORTED
   alike.
+* In a job that the bench neither aborts nor resets, ``irq`` rises at the
+  third ``clk`` edge after the last of the output TLAST beat, the input
+  TLAST beat and the last owed dictionary beat, wherever IRQ_ENABLE was
+  written before that handshake.
 * On the dictionary port: 16-byte aligned addresses, ARSIZE 4, INCR bursts,
   no burst across a 4 KB boundary, at most four bursts outstanding, ARVALID
   and its fields held until ARREADY through a core reset too, no new request

@@ -606,3 +606,12 @@ Area is the standard-cell area without taps, as placed.
      - 0
      - 75,191 base; 73,449 narrowed
      - 9,903.6 base; 9,581.7 narrowed (sign-off's cell area)
+   * - `bench-1 <bench-1.rst>`_
+     - Bench only: ``irq`` held to the third edge after the last closing handshake, at ``COPY_BYTES`` 8 and 16 and on a design with ``irq`` one edge late; the dictionary memory's edges numbered as the bench's
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not counted
+     - not counted

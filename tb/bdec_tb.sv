@@ -672,12 +672,20 @@ module bdec_tb;
   end
 
   // INTERRUPT TIMING
+  // Interface, Job flow item 4: STATUS and IRQ_STATUS show the outcome from
+  // the second clk edge after the last of three handshakes (the output TLAST
+  // beat, the input TLAST beat and the last owed dictionary beat), and irq
+  // rises one cycle later, at the third. A rise is held to that edge when
+  // IRQ_ENABLE was written before the last handshake; the rise itself is
+  // awaited by the tests that end on irq.
   bit irq_seen = 1'b0;             // irq was high since the bench cleared this
   bit irq_watch = 1'b0;            // irq must not fall: no W1C write is made
   longint irq_rise_edge = 0;
+  longint irq_enable_edge = 0;     // IRQ_ENABLE holds its last written value from this edge
 
   initial begin : irq_monitor
     bit irq_before;
+    longint last_handshake;
 
     irq_before = 1'b0;
     forever begin
@@ -688,6 +696,17 @@ module bdec_tb;
         end
         if (!output_done || output_done_edge > cycle || !input_done || input_done_edge > cycle) begin
           fail("irq rose before both TLAST beats were taken");
+        end
+        last_handshake = output_done_edge;
+        if (input_done_edge > last_handshake) begin
+          last_handshake = input_done_edge;
+        end
+        if (u_memory.owed_zero_edge > last_handshake) begin
+          last_handshake = u_memory.owed_zero_edge;
+        end
+        if (irq_enable_edge <= last_handshake && cycle != last_handshake + 3) begin
+          fail($sformatf("irq rose %0d edges after the last closing handshake, expected 3 (edges: irq %0d, output TLAST %0d, input TLAST %0d, last owed dictionary beat %0d)",
+                         cycle - last_handshake, cycle, output_done_edge, input_done_edge, u_memory.owed_zero_edge));
         end
       end
       if (irq_watch && irq_before && !irq) begin
@@ -1022,6 +1041,9 @@ module bdec_tb;
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                 input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hf);
     lite_access(LITE_WRITE, address, data, strobe, expected, 1'b0, 32'h0);
+    if (address[11:2] == REG_IRQ_ENABLE[11:2]) begin
+      irq_enable_edge = cycle;
+    end
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data,

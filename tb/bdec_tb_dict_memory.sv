@@ -253,6 +253,16 @@ module bdec_tb_dict_memory (
   // PORT PROCESS
   // Everything is sampled at the falling edge, where the values that the
   // next rising edge takes are settled, and driven just after that edge.
+  // EDGE COUNT
+  // Edges are numbered as in the bench, from the first rising edge, because
+  // the bench compares owed_zero_edge with its own handshake edges.
+  initial begin : counter
+    forever begin
+      @(posedge clk);
+      cycle++;
+    end
+  end
+
   initial begin : port
     bit ar_fire;
     bit r_fire;
@@ -354,7 +364,6 @@ module bdec_tb_dict_memory (
       idle_last = (owed_beats == 0);
 
       @(posedge clk);
-      cycle++;
       #(drive_delay);
 
       if (new_job) begin
