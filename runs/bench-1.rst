@@ -67,6 +67,21 @@ Sign-off's bench, coverage and mutant checks on this bench (``signoff run
 signoff/bdec.toml --only lock,design,bench,coverage,mutants``) pass with
 the same figures as before and the same three survivors (14, 25 and 94).
 
+Whole sign-off
+--------------
+
+``SIGNOFF_RECORD=1 make signoff`` at commit e2461ca, resumed in the folder
+of runs signoff-12 and signoff-13 at 12 threads, kept every layout stage by
+its content stamp and ran every check again (10:28 to 11:34 UTC)::
+
+    SIGNOFF OPEN bdec (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN bdec_narrow (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+    THROUGHPUT FAIL below target: gperf.html q5, gperf.html q11, halfpipe.html q11
+
+The sign-off record it wrote is identical to ``runs/signoff.csv``. Every
+other own script passes on both layouts, and both outlines' views were
+built. The throughput script fails on its target, as in run throughput-1.
+
 Not checked
 -----------
 
